@@ -131,6 +131,12 @@ load_ff = 5.0
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# the scan lockup latches are open only while their launch clock is low, in shift
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/brc_lane.func.sdc"]

@@ -347,7 +347,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
     $lane_pin connect $previous
   }
   set members [lmap entry [lrange $flops [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]] {lindex $entry 1}]
-  foreach inst [serpentine $members [expr {5.4 * [$block getDbUnitsPerMicron]}]] {
+  set members [serpentine $members [expr {5.4 * [$block getDbUnitsPerMicron]}]]
+  set lane_clock [[[$block findInst u_lane[expr {$chain / 2}]] findITerm core_clk] getNet]
+  set previous [lockup_latch scan_lockup_$chain $previous $lane_clock [lindex $members 0]]
+  foreach inst $members {
     set shift_in [$inst findITerm SI]
     if {[$shift_in getNet] ne "NULL"} {
       $shift_in disconnect

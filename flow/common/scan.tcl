@@ -58,6 +58,21 @@ proc clock_root {inst} {
   }
 }
 
+# Where a chain passes from one clock tree to another, a latch that is open
+# while the launching clock is low holds the data for half a shift cycle, so
+# the difference in insertion delay between the trees cannot break hold.
+proc lockup_latch {name data clock next} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster [kit_cell DLLx1 [lindex $::flavours 0]]] $name]
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm D] connect $data
+  [$latch findITerm CLK] connect $clock
+  [$latch findITerm Q] connect $output
+  $latch setLocation {*}[$next getLocation]
+  $latch setPlacementStatus PLACED
+  return $output
+}
+
 proc serpentine {flops strip} {
   set keyed {}
   foreach inst $flops {
@@ -101,13 +116,23 @@ proc stitch_chains {} {
   set test_mode [net_of_port test_mode]
   foreach chain {0 1} {
     set previous [net_of_port scan_in\[$chain\]]
+    set previous_root ""
+    set previous_clock NULL
+    set latches 0
     foreach inst [dict get $chains $chain] {
+      set root [clock_root $inst]
+      if {$previous_clock ne "NULL" && $root ne $previous_root} {
+        set previous [lockup_latch scan_lockup_${chain}_$latches $previous $previous_clock $inst]
+        incr latches
+      }
       set shift_in [$inst findITerm SI]
       if {[$shift_in getNet] ne "NULL"} {
         $shift_in disconnect
       }
       $shift_in connect $previous
       set previous [[$inst findITerm QN] getNet]
+      set previous_root $root
+      set previous_clock [[$inst findITerm CLK] getNet]
     }
 
     # scan output held low outside test mode
