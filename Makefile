@@ -51,7 +51,7 @@ $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/4_cts.odb FORCE
 	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/grt.tcl
 
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_1_grt.odb FORCE
-	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/route.tcl $(wildcard flow/$(LEVEL)/eco.tcl)
+	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/route.tcl flow/common/eco.tcl
 
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_route.odb FORCE
 	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/final.tcl scripts/def_to_gds.py

@@ -9,12 +9,16 @@ TOP_OPEN = $(TOP_COMMON) flow/common/open.tcl flow/common/report.tcl
 TOP_SDC = constraints/brc.func.sdc constraints/brc.shift.sdc
 LANE_ABSTRACT = $(LANE_VIEWS)/brc_lane.lef $(LANE_VIEWS)/brc_lane_SS.lib $(LANE_VIEWS)/brc_lane_FF.lib $(LANE_VIEWS)/brc_lane_TT.lib
 
-.PHONY: brc-synth brc-floorplan brc-gplace brc-place brc-check brc-check-ci brc-bumps
+.PHONY: brc-synth brc-floorplan brc-gplace brc-place brc-cts brc-grt brc-route brc-final brc-check brc-check-ci brc-bumps
 
 brc-synth: $(TOP_BUILD)/1_synth.v
 brc-floorplan: $(TOP_BUILD)/2_floorplan.odb
 brc-gplace: $(TOP_BUILD)/3_1_gplace.odb
 brc-place: $(TOP_BUILD)/3_place.odb
+brc-cts: $(TOP_BUILD)/4_cts.odb
+brc-grt: $(TOP_BUILD)/5_1_grt.odb
+brc-route: $(TOP_BUILD)/5_route.odb
+brc-final: $(TOP_BUILD)/6_final.odb
 
 $(TOP_BUILD)/logs $(TOP_BUILD)/reports:
 	mkdir -p $@
@@ -31,6 +35,18 @@ $(TOP_BUILD)/top_gplace.stamp: $(TOP_BUILD)/2_floorplan.odb FORCE
 $(TOP_BUILD)/top_place.stamp: $(TOP_BUILD)/3_1_gplace.odb FORCE
 	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/place.tcl
 
+$(TOP_BUILD)/top_cts.stamp: $(TOP_BUILD)/3_place.odb FORCE
+	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/cts.tcl flow/brc/clock.tcl
+
+$(TOP_BUILD)/top_grt.stamp: $(TOP_BUILD)/4_cts.odb FORCE
+	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/grt.tcl
+
+$(TOP_BUILD)/top_route.stamp: $(TOP_BUILD)/5_1_grt.odb FORCE
+	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/route.tcl flow/common/eco.tcl
+
+$(TOP_BUILD)/top_final.stamp: $(TOP_BUILD)/5_route.odb FORCE
+	@scripts/content_stamp $@ $< $(LANE_VIEWS)/6_final.gds $(TOP_OPEN) $(TOP_SDC) flow/common/final.tcl scripts/def_to_gds.py
+
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/top_synth.stamp
 	$(TOP_ENV) RTL_FILES="$(TOP_RTL)" $(YOSYS) -q -l $(TOP_BUILD)/logs/1_synth.log -c flow/brc/synth.tcl
 
@@ -42,6 +58,18 @@ $(TOP_BUILD)/3_1_gplace.odb: $(TOP_BUILD)/top_gplace.stamp
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/top_place.stamp
 	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_BUILD)/logs/3_place.log flow/common/place.tcl
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/top_cts.stamp
+	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_BUILD)/logs/4_cts.log flow/common/cts.tcl
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/top_grt.stamp
+	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_BUILD)/logs/5_1_grt.log flow/common/grt.tcl
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/top_route.stamp
+	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_BUILD)/logs/5_route.log flow/common/route.tcl
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/top_final.stamp
+	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_BUILD)/logs/6_final.log flow/common/final.tcl
 
 # floorplan and scan targets of the placed top and lane
 LANE_PLACED ?= build/brc_lane/3_place.odb

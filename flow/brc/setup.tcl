@@ -11,6 +11,7 @@ set max_slvt_share 0.32
 set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/brc_lane"}]
 set srams {fakeram7_64x28 fakeram7_64x256}
 set macro_lefs [list $lane_views/brc_lane.lef]
+set macro_gds [list $lane_views/6_final.gds]
 foreach sram $srams {
   lappend macro_lefs $kit_lef_dir/$sram.lef
 }

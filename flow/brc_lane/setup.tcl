@@ -12,6 +12,6 @@ set supply_pin_layer M6
 set clock_wire_layer M5
 
 # placement and repair
-set place_density 0.70
+set place_density 0.66
 set hold_margin 10
 set setup_margin 0

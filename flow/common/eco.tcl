@@ -19,7 +19,7 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
 set before [placement_snapshot]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 
 # wires of nets whose cells were added, resized or moved are rerouted from scratch

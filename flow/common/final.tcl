@@ -27,10 +27,17 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 save_stage 6_final
 
+# macros without a layout (the SRAMs) are drawn from their LEF
+set lefs [concat $kit_tech_lef [kit_lefs $flavours]]
+set layouts [kit_gds $flavours]
+if {[info exists macro_lefs]} {
+  lappend lefs {*}$macro_lefs
+  lappend layouts {*}$macro_gds
+}
 exec klayout -zz \
   -rd def_file=$build/6_final.def \
-  -rd lefs=[join [concat $kit_tech_lef [kit_lefs $flavours]]] \
-  -rd gds=[join [kit_gds $flavours]] \
+  -rd lefs=[join $lefs] \
+  -rd gds=[join $layouts] \
   -rd tech=$kit_dir/KLayout/asap7.lyt \
   -rd out=$build/6_final.gds \
   -r scripts/def_to_gds.py >@ stdout 2>@ stderr

@@ -7,14 +7,18 @@ set ::clock_tree_built 1
 read_constraints
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+# M2 carries the rails and most pin access, so global routing leaves room on
+# M2 and M3 and sends the longer nets up
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.2
 global_route -congestion_iterations 30 -congestion_report_file [report_file 5_1_grt congestion]
 estimate_parasitics -global_routing
 
 # repair against global-route parasitics, then reroute what moved
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

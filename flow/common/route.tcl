@@ -9,10 +9,7 @@ read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 detailed_route -output_drc [report_file 5_route drc] -verbose 1
 
-# a level's own repair on the routed database
-if {[file exists flow/$::env(LEVEL)/eco.tcl]} {
-  source flow/$::env(LEVEL)/eco.tcl
-}
+source flow/common/eco.tcl
 
 report_design_size 5_route
 save_stage 5_route
