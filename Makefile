@@ -16,7 +16,7 @@ COMMON = flow/common/kit.tcl flow/$(LEVEL)/setup.tcl
 OPEN = $(COMMON) flow/common/open.tcl flow/common/report.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan gplace place cts grt route final abstract ci-flow clean FORCE
+.PHONY: synth floorplan gplace place cts grt route final abstract ci-flow signoff clean FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -42,16 +42,16 @@ $(BUILD_DIR)/gplace.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
 	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/gplace.tcl
 
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/3_1_gplace.odb FORCE
-	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/place.tcl
+	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/repair.tcl flow/common/place.tcl
 
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
-	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/cts.tcl flow/$(LEVEL)/clock.tcl
+	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/repair.tcl flow/common/cts.tcl flow/$(LEVEL)/clock.tcl
 
 $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/4_cts.odb FORCE
-	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/grt.tcl
+	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/repair.tcl flow/common/grt.tcl
 
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_1_grt.odb FORCE
-	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/route.tcl flow/common/eco.tcl
+	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/repair.tcl flow/common/route.tcl flow/common/eco.tcl
 
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_route.odb FORCE
 	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/final.tcl scripts/def_to_gds.py
@@ -95,6 +95,10 @@ ci-flow:
 	$(MAKE) LEVEL=brc_lane gplace
 	LEVEL=brc_lane BUILD_DIR=build/brc_lane MODE=shift $(OPENROAD_RUN) -log build/brc_lane/logs/ci_check_shift.log flow/common/check.tcl
 	LEVEL=brc_lane BUILD_DIR=build/brc_lane MODE=func $(OPENROAD_RUN) -log build/brc_lane/logs/ci_check_func.log flow/common/check.tcl
+
+# both levels to GDS, the sign-off command at each and the own checks; runs for hours
+signoff:
+	THREADS=$(THREADS) scripts/full_signoff
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -166,8 +166,11 @@ Scan chains
 Top chain ``k`` enters lane ``k / 2`` at its chain ``k mod 2`` and leaves the
 lane's scan output into an eighth of the top's scan flops, which are split west
 to east after a rough placement in the floorplan stage and ordered in rows 5.4
-um high. The last flop drives ``scan_out[k]`` through an AND gate with
-``test_mode``. The synchronizer flops stay plain flops and end no chain.
+um high. A lockup latch (DLLx1, clocked by the net at the lane's core_clk
+pin) stands between the lane's scan output and the first top flop, because
+the two ends sit on different clock trees. The last flop drives
+``scan_out[k]`` through an AND gate with ``test_mode``. The synchronizer flops
+stay plain flops and end no chain.
 
 Clock tree
 ~~~~~~~~~~
@@ -379,6 +382,13 @@ net gets a buffer tree. After a rough placement the flops are stitched into
 two chains, the west half from scan_in[0] to scan_out[0] and the east half
 from scan_in[1] to scan_out[1]. Each chain starts with its falling-edge flops
 and then takes the flops of one clock root after the other, each root's flops
-in a serpentine over 5.4 um strips. The chains invert, because SDFHx1 has only
-QN. Each scan_out is the AND of test_mode and the chain's last flop, so it
-stays low outside test mode.
+in a serpentine over 5.4 um strips. Where the next flop has another clock
+root than the last, a lockup latch (DLLx1) clocked by the last flop's clock
+net is put between them. It is open while that clock is low, so the data
+moves half a shift cycle after the launch and the difference in insertion
+delay between the two trees cannot break hold. The west chain has one, where
+it passes from the adc tree to the core tree. Hold within one tree is
+repaired by the flow with scan_en free, so that the shift links between
+branches of a tree get their delay cells too. The chains invert, because
+SDFHx1 has only QN. Each scan_out is the AND of test_mode and the chain's
+last flop, so it stays low outside test mode.

@@ -309,13 +309,14 @@ database. The broken copy must fail lane chain 1 and top chains 1, 3, 5 and 7
 chains passing.
 
 The simulation is zero-delay and two-state, and it does not capture. Hold
-between flops on different clock branches is therefore not checked here. Where
-a chain passes from ``fclk`` flops to ``core_clk`` flops, or from a lane into
-the top, both ends run on ``scan_clk`` in shift but through different clock
-trees, and no lockup latch is inserted. Hold on those links belongs to the
-shift-mode timing of the flow. The databases are placed but have no clock tree
-yet, so the clock buffers of clock tree synthesis are not in the simulated
-netlist.
+between flops on different clock branches is therefore not checked here, but
+by the shift mode of the timing sign-off. Where a chain passes from ``fclk``
+flops to ``core_clk`` flops, or from a lane into the top, a lockup latch
+passes the data half a cycle late, and the simulation traces through it and
+models it as a latch open while its clock is low. In CI the databases are
+placed but have no clock tree, so the clock buffers of clock tree synthesis
+are not in the simulated netlist there. ``make signoff`` runs the check on
+the final databases.
 
 CI runs the check on the lane's globally placed database and the placed top.
 The failure case of ``tests/test_scan_shift.py`` builds a second netlist, which

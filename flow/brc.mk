@@ -33,16 +33,16 @@ $(TOP_BUILD)/top_gplace.stamp: $(TOP_BUILD)/2_floorplan.odb FORCE
 	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/gplace.tcl
 
 $(TOP_BUILD)/top_place.stamp: $(TOP_BUILD)/3_1_gplace.odb FORCE
-	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/place.tcl
+	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/repair.tcl flow/common/place.tcl
 
 $(TOP_BUILD)/top_cts.stamp: $(TOP_BUILD)/3_place.odb FORCE
-	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/cts.tcl flow/brc/clock.tcl
+	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/repair.tcl flow/common/cts.tcl flow/brc/clock.tcl
 
 $(TOP_BUILD)/top_grt.stamp: $(TOP_BUILD)/4_cts.odb FORCE
-	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/grt.tcl
+	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/repair.tcl flow/common/grt.tcl
 
 $(TOP_BUILD)/top_route.stamp: $(TOP_BUILD)/5_1_grt.odb FORCE
-	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/route.tcl flow/common/eco.tcl
+	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/repair.tcl flow/common/route.tcl flow/common/eco.tcl
 
 $(TOP_BUILD)/top_final.stamp: $(TOP_BUILD)/5_route.odb FORCE
 	@scripts/content_stamp $@ $< $(LANE_VIEWS)/6_final.gds $(TOP_OPEN) $(TOP_SDC) flow/common/final.tcl scripts/def_to_gds.py

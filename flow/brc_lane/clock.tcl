@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 set adc_root [[[$block findInst u_adc_clock_mux.u_mux] findITerm Y] getNet]
 set capture_flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_adc_rx\.(rise|fall)_capture\[\d+\]_reg$} [$inst getName]]} {
+  if {[regexp {^u_adc_rx\.(rise|fall)_capture\\?\[\d+\\?\]_reg$} [$inst getName]]} {
     lappend capture_flops $inst
   }
 }

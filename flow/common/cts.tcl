@@ -1,4 +1,5 @@
 source flow/common/open.tcl
+source flow/common/repair.tcl
 
 open_stage 3_place
 set_dont_use $dont_use
@@ -16,6 +17,7 @@ read_constraints
 estimate_parasitics -placement
 
 repair_electrical
+remove_buffer_chains
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement

@@ -1,4 +1,5 @@
 source flow/common/open.tcl
+source flow/common/repair.tcl
 
 open_stage 4_cts
 set_dont_use $dont_use
@@ -17,6 +18,7 @@ estimate_parasitics -global_routing
 
 # repair against global-route parasitics, then reroute what moved
 repair_electrical
+remove_buffer_chains
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 global_route -start_incremental

@@ -46,23 +46,6 @@ proc read_constraints {} {
   set_parasitics_rc
 }
 
-# scan_en is constant in every mode, which hides its net from repair, so it is freed for the electrical repair alone
-proc repair_electrical {} {
-  unset_case_analysis [get_ports scan_en]
-  repair_design
-  set_case_analysis 0 [get_ports scan_en]
-}
-
-# Hold is repaired with scan_en free as well, so that the shift links between
-# flops on different branches of one tree get their delay cells. scan_en itself
-# is constant in every signed-off mode, so its own hold is left out.
-proc repair_hold {} {
-  set_false_path -hold -from [get_ports scan_en]
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $::hold_margin
-  set_case_analysis 0 [get_ports scan_en]
-}
-
 proc open_stage {stage {corners {SS FF}}} {
   global build
   load_libraries $corners

@@ -1,10 +1,13 @@
 source flow/common/open.tcl
+source flow/common/repair.tcl
 
 open_stage 3_1_gplace
 set_dont_use $dont_use
 estimate_parasitics -placement
 
 repair_electrical
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+remove_buffer_chains
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 
 detailed_placement

@@ -1,4 +1,5 @@
 source flow/common/open.tcl
+source flow/common/repair.tcl
 
 open_stage 5_1_grt
 set_dont_use $dont_use
