@@ -175,10 +175,36 @@ stay plain flops and end no chain.
 Clock tree
 ~~~~~~~~~~
 
-The tree builder puts the lane clock pins and the SRAM clock pins on one macro
-tree and the top's registers on another. The SRAMs stay on the macro tree,
-because the band 0 and band 3 groups lie 70 to 190 um from the nearest leaf of
-the register tree. The clock wire parasitics are those of M5.
+The top's clock is built in three parts from one root, so that a register
+in a lane and a register at the top see the clock at the same time. The
+clock mux stands under the core_clk pin and drives a BUFx4f, which drives
+the BUFx16f root buffer.
+
+- Lane trunk: one branch per lane along the north strip to the lane's
+  core_clk pin, with the same number of BUFx12f buffers spaced evenly on
+  each branch (4 at 60 um a stage). The nearer lanes 1 and 2 get delay cells
+  ahead of their branch until their pins are within 12 ps of the outer lanes.
+- Register tree: built by the tree builder on the register net alone. Delay
+  cells (BUFx4) between the root and the tree then hold the tree back until
+  its median register is no earlier than 10 ps before the lane registers,
+  that is, the latest lane pin plus the lane's internal latency
+  (``max_clock_tree_path`` of core_clk in the slow view).
+- SRAM branches: one for each band's group of four and one for the two
+  coefficient tables, down the spine and along the south strip, each padded
+  with delay cells until its SRAMs are no earlier than 20 ps before the
+  median register.
+
+Left to the tree builder, the lane pins were balanced with their internal
+latency and the whole tree then delayed, so the top registers came 630 to
+700 ps after the pin. Its macro tree spread the SRAM clocks over 270 ps, and
+the coefficient tables missed hold at their data inputs by 159 ps. The
+clock wire parasitics are those of M5.
+
+In the lane, the tree builder builds both trees behind their clock muxes,
+which are AO22x2 cells. The adc receiver's 42 capture flops hang on one
+BUFx12f at the root of the adc tree, which keeps their insertion under the
+fclk budget, and the rest of the fclk domain (the elastic buffer) sits about
+130 ps later.
 
 Floorplan check
 ~~~~~~~~~~~~~~~

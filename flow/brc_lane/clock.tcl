@@ -1,3 +1,8 @@
+# The clock muxes drive the tree roots, so they take the strongest AO22
+foreach mux {u_core_clock_mux.u_mux u_adc_clock_mux.u_mux} {
+  replace_cell $mux AO22x2_ASAP7_75t_SL
+}
+
 # SLVT buffers, to bring the insertion delay toward 300 ps
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_SL \
