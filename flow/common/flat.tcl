@@ -38,6 +38,20 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# The top's constraints see each lane through its view only, so the lanes'
+# crossings between fclk and core_clk are bounded here as in the lane's own
+# constraints: one core_clk period with the clock latency ignored, and no hold.
+set core_clock [get_clocks -quiet core_clk]
+if {$core_clock ne ""} {
+  set period [get_property $core_clock period]
+  foreach adc_clock [get_clocks -quiet fclk*] {
+    set_max_delay $period -ignore_clock_latency -from $adc_clock -to $core_clock
+    set_max_delay $period -ignore_clock_latency -from $core_clock -to $adc_clock
+    set_false_path -hold -from $adc_clock -to $core_clock
+    set_false_path -hold -from $core_clock -to $adc_clock
+  }
+}
+
 proc emit {args} {
   sta::report_line "flat: [join $args]"
 }
@@ -52,16 +66,15 @@ proc emit_time {args} {
   }
 }
 
-proc net_of {pin_name} {
+proc load_count {pin_name} {
   set pin [get_pins -quiet $pin_name]
   if {$pin eq ""} {
     set pin [get_ports -quiet $pin_name]
   }
   if {$pin eq ""} {
-    return ""
+    return 0
   }
-  set net [get_nets -quiet -of_objects $pin]
-  return [expr {$net eq "NULL" ? "" : $net}]
+  return [expr {[llength [sta::get_fanout -from $pin -pin_levels 1 -flat]] - 1}]
 }
 
 # parasitics
@@ -71,25 +84,25 @@ proc report_annotation {} {
   set text [sta::redirect_string_end]
   set section ""
   set unannotated {}
-  set unconnected {}
+  set unloaded {}
   set partial {}
   foreach line [split $text "\n"] {
     if {[regexp {^Found \d+ (partially )?unannotated} $line -> part]} {
       set section [expr {$part eq "" ? "unannotated" : "partial"}]
     } elseif {[regexp {^ (\S+)$} $line -> pin]} {
-      # an output left open has no net to annotate
+      # a driver without loads has no wire to annotate
       if {$section eq "partial"} {
         lappend partial $pin
-      } elseif {[net_of $pin] eq ""} {
-        lappend unconnected $pin
+      } elseif {[load_count $pin] == 0} {
+        lappend unloaded $pin
       } else {
         lappend unannotated $pin
       }
     }
   }
-  emit annotation unannotated [llength $unannotated] partial [llength $partial] unconnected [llength $unconnected]
+  emit annotation unannotated [llength $unannotated] partial [llength $partial] unloaded [llength $unloaded]
   foreach {title pins} [list "unannotated drivers" $unannotated "partially annotated drivers" $partial \
-                          "unconnected outputs" $unconnected] {
+                          "drivers without loads" $unloaded] {
     if {[llength $pins]} {
       sta::report_line "$title, first [expr {min(20, [llength $pins])}] of [llength $pins]:"
       foreach pin [lrange $pins 0 19] {
@@ -163,6 +176,10 @@ proc register_clock_pin {data_pin} {
 
 proc report_clock_sinks {clock} {
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    # the SRAMs hang on the tree too, but they are no flops
+    if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
+      continue
+    }
     set edge [active_edge $pin]
     set time [expr {$edge eq "" ? "" : [insertion $pin $clock $edge]}]
     emit_time sink $clock [get_full_name $pin] [expr {$edge eq "" ? "none" : $edge}] $time

@@ -1,0 +1,37 @@
+module brc (core_clk, fclk0, fclk1, fclk2, fclk3, adc0_data, adc0_frame, adc1_data, adc1_frame, adc2_data, adc2_frame, adc3_data, adc3_frame, din, dout);
+  input core_clk;
+  input fclk0;
+  input fclk1;
+  input fclk2;
+  input fclk3;
+  input [19:0] adc0_data;
+  input adc0_frame;
+  input [19:0] adc1_data;
+  input adc1_frame;
+  input [19:0] adc2_data;
+  input adc2_frame;
+  input [19:0] adc3_data;
+  input adc3_frame;
+  input [3:0] din;
+  output [3:0] dout;
+  wire core_buf;
+  wire macro_clock_0;
+  wire macro_clock_1;
+  wire macro_clock_2;
+  wire macro_clock_3;
+  wire macro_clock_4;
+  wire macro_clock_5;
+
+  BUFx4_ASAP7_75t_R u_core_buf (.A(core_clk), .Y(core_buf));
+  BUFx2_ASAP7_75t_R u_macro_delay_0 (.A(core_buf), .Y(macro_clock_0));
+  BUFx2_ASAP7_75t_R u_macro_delay_1 (.A(macro_clock_0), .Y(macro_clock_1));
+  BUFx2_ASAP7_75t_R u_macro_delay_2 (.A(macro_clock_1), .Y(macro_clock_2));
+  BUFx2_ASAP7_75t_R u_macro_delay_3 (.A(macro_clock_2), .Y(macro_clock_3));
+  BUFx2_ASAP7_75t_R u_macro_delay_4 (.A(macro_clock_3), .Y(macro_clock_4));
+  BUFx2_ASAP7_75t_R u_macro_delay_5 (.A(macro_clock_4), .Y(macro_clock_5));
+  fakeram7_64x28 u_sram (.clk(macro_clock_5));
+  brc_lane u_lane0 (.core_clk(core_buf), .fclk(fclk0), .adc_data({adc0_data[19], adc0_data[18], adc0_data[17], adc0_data[16], adc0_data[15], adc0_data[14], adc0_data[13], adc0_data[12], adc0_data[11], adc0_data[10], adc0_data[9], adc0_data[8], adc0_data[7], adc0_data[6], adc0_data[5], adc0_data[4], adc0_data[3], adc0_data[2], adc0_data[1], adc0_data[0]}), .adc_frame(adc0_frame), .din(din[0]), .dout(dout[0]));
+  brc_lane u_lane1 (.core_clk(core_buf), .fclk(fclk1), .adc_data({adc1_data[19], adc1_data[18], adc1_data[17], adc1_data[16], adc1_data[15], adc1_data[14], adc1_data[13], adc1_data[12], adc1_data[11], adc1_data[10], adc1_data[9], adc1_data[8], adc1_data[7], adc1_data[6], adc1_data[5], adc1_data[4], adc1_data[3], adc1_data[2], adc1_data[1], adc1_data[0]}), .adc_frame(adc1_frame), .din(din[1]), .dout(dout[1]));
+  brc_lane u_lane2 (.core_clk(core_buf), .fclk(fclk2), .adc_data({adc2_data[19], adc2_data[18], adc2_data[17], adc2_data[16], adc2_data[15], adc2_data[14], adc2_data[13], adc2_data[12], adc2_data[11], adc2_data[10], adc2_data[9], adc2_data[8], adc2_data[7], adc2_data[6], adc2_data[5], adc2_data[4], adc2_data[3], adc2_data[2], adc2_data[1], adc2_data[0]}), .adc_frame(adc2_frame), .din(din[2]), .dout(dout[2]));
+  brc_lane u_lane3 (.core_clk(core_buf), .fclk(fclk3), .adc_data({adc3_data[19], adc3_data[18], adc3_data[17], adc3_data[16], adc3_data[15], adc3_data[14], adc3_data[13], adc3_data[12], adc3_data[11], adc3_data[10], adc3_data[9], adc3_data[8], adc3_data[7], adc3_data[6], adc3_data[5], adc3_data[4], adc3_data[3], adc3_data[2], adc3_data[1], adc3_data[0]}), .adc_frame(adc3_frame), .din(din[3]), .dout(dout[3]));
+endmodule
