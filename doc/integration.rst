@@ -376,8 +376,8 @@ make place                        3_place.odb: repair and detailed placement,
 make cts                          4_cts.odb, clock trees and their repair
 make grt                          5_1_grt.odb, global route and its repair
 make route                        5_route.odb, detailed route, then the
-                                  level's repair on extracted parasitics
-                                  (flow/LEVEL/eco.tcl) where it has one
+                                  repair on extracted parasitics and an
+                                  incremental route (flow/common/eco.tcl)
 make final                        6_final.odb, 6_final.def, 6_final.v,
                                   6_final.spef, 6_final.gds
 make abstract                     brc_lane.lef and brc_lane_SS.lib,
@@ -388,8 +388,21 @@ make ci-flow                      synthesis, floorplan and global placement of
 
 ``LEVEL`` selects the level (default brc_lane), and ``ABSTRACT_FROM`` the
 database that the abstract is written from (default 6_final). With 4_cts the
-top can start before the lane is routed. Each Liberty view is written in a session of its own with
-only its corner loaded, from the SDC without a driving cell on the clock pins.
+top can start before the lane is routed. Each Liberty view is written in a
+session of its own with only its corner loaded, from the SDC without a driving
+cell on the clock pins. The LEF's obstructions follow the lane's own shapes.
+With one obstruction over each occupied layer, which also covered the pins,
+the detailed router at the top found no access point for two lane pins
+(DRT-0073), and windows cut around every pin on M4 to M6 did not cure it.
+The top keeps its wires out of the lanes by its own obstructions on M1 to
+M6, which leave a 2 um band free along the north and south edges where the
+lane pins are.
+
+The top's stages are ``make brc-synth``, ``brc-floorplan``, ``brc-gplace``,
+``brc-place``, ``brc-cts``, ``brc-grt``, ``brc-route`` and ``brc-final``, on
+the lane views in ``LANE_VIEWS`` (default build/brc_lane). ``make signoff``
+builds both levels to GDS and runs the sign-off command and the project's own
+checks (``scripts/full_signoff``).
 
 ``make ci-flow`` fails on an unconstrained endpoint, on a constraint that
 matches no object, on a macro that is unplaced, outside the core, off the

@@ -190,6 +190,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Top wires stay out of the lanes on their layers, but for a band along the
+# north and south edges, where the lane pins are reached.
+set pin_band 2.0
+foreach index {0 1 2 3} {
+  lassign [lane_box $index] left bottom right top
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [dbu $left] [dbu [expr {$bottom + $pin_band}]] [dbu $right] [dbu [expr {$top - $pin_band}]]
+  }
+}
+
 # keep-out for the sampling-clock PLL
 create_blockage -region $keepout
 foreach layer {M1 M2 M3 M4 M5 M6} {
@@ -262,8 +273,10 @@ set pin_layer [$tech findLayer M5]
 set pin_width [um [$pin_layer getWidth]]
 set pin_length 0.5
 
+# pins sit on the M5 tracks (offset 0.012, pitch 0.048)
 proc put_pin {name x edge} {
   global die_height pin_width pin_length
+  set x [expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}]
   set y [expr {$edge eq "north" ? $die_height - $pin_length / 2 : $pin_length / 2}]
   place_pin -pin_name $name -layer M5 -location [list $x $y] \
     -pin_size [list $pin_width $pin_length]

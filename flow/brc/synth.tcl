@@ -31,7 +31,8 @@ hierarchy -check -top $design
 
 setattr -set keep 1 a:src=*brc_sync.sv* a:src=*brc_reset_sync.sv*
 
-synth -flatten -top $design -booth -noabc
+# parallel-prefix carries, because ripple chains of MAJ cells left the butterfly 58 ps short after the clock tree
+synth -flatten -top $design -booth -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
 yosys rename -wire -suffix _sync_reg a:keep

@@ -5,7 +5,10 @@ set view $::env(VIEW)
 set source $::env(ABSTRACT_FROM)
 if {$view eq "lef"} {
   read_db $build/$source.odb
-  write_abstract_lef -bloat_occupied_layers $build/$design.lef
+  # Whole-layer obstructions cover the pins too, and the top's router then
+  # found no access point for some of them (DRT-0073), so the obstructions
+  # follow the lane's shapes. The top keeps its own wires out of the lanes.
+  write_abstract_lef $build/$design.lef
   exit
 }
 
