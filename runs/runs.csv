@@ -7,3 +7,8 @@ top_place,brc,3_place,-31.71,-342.2,-27.32,,,6412,,top_placement.rst
 lane_place_scan_en_tree,brc_lane,3_place,-13.79,-354.2,-0.21,,,55739,8259.6,lane_placement.rst
 lane_cts,brc_lane,4_cts,-0.64,-1.0,6.86,,,61180,8847.1,lane_placement.rst
 lane_route_first,brc_lane,5_route,,,,,21704,,,lane_placement.rst
+lane_place_chains_removed,brc_lane,3_place,-7.93,-249.0,,,,55738,8263.1,lane_route.rst
+lane_cts_scan_hold,brc_lane,4_cts,-0.87,-0.9,6.74,,,61222,8849.9,lane_route.rst
+lane_grt_layer_adjust,brc_lane,5_1_grt,-58.33,-426.5,-24.25,,,61877,8900.4,lane_route.rst
+top_cts_tree_builder,brc,4_cts,-261.76,-25874.9,-114.29,,,,,top_clock_tree.rst
+top_cts_own_structure,brc,4_cts,0.43,0.0,8.42,,,,,top_clock_tree.rst

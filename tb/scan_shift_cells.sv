@@ -44,6 +44,24 @@ module DLLx1_ASAP7_75t_R (Q, D, CLK);
   end
 endmodule
 
+module DLLx2_ASAP7_75t_R (Q, D, CLK);
+  output logic Q;
+  input logic D, CLK;
+
+  always_latch begin
+    if (!CLK) Q <= D;
+  end
+endmodule
+
+module DLLx3_ASAP7_75t_R (Q, D, CLK);
+  output logic Q;
+  input logic D, CLK;
+
+  always_latch begin
+    if (!CLK) Q <= D;
+  end
+endmodule
+
 // the enable latch stays blocking because it sits in the clock path
 module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output logic GCLK;
