@@ -322,3 +322,28 @@ CI runs the check on the lane's globally placed database and the placed top.
 The failure case of ``tests/test_scan_shift.py`` builds a second netlist, which
 takes about three minutes, so that test is run by hand
 (``python3 -m pytest tests/test_scan_shift.py``) and not in CI.
+
+Coverage
+--------
+
+From RTL freeze on, CI runs the sign-off command's coverage check with the
+bench at both levels (``--only lock,design,bench,coverage``, mutants at the
+top). Lines and branches must each reach 90%.
+
+Flat timing and targets
+-----------------------
+
+``scripts/flat_timing`` links both levels' final netlists in OpenSTA with the
+top's parasitics and four copies of the lane's, and times the functional and
+shift modes at SS and FF, one session each. The lanes' own crossings between
+fclk and core_clk are bounded as in the lane's constraints, because the top's
+constraints see the lanes through their views only. An unannotated net fails
+the run. ``scripts/targets`` measures what the sign-off command does not: lane
+utilization, the plain channels, the SLVT share of each level, core_clk and
+fclk insertion and skew, the per-lane capture report and the sum of both
+levels' IR drop, read from the sign-off reports. Both exit with 1 on a miss
+and with 2 on anything they cannot read. ``tests/test_flat_timing.py`` and
+``tests/test_targets.py`` show each kind of failure on small hand-written
+cases in ``tests/cases/flat`` and ``tests/cases/targets`` (a slow lane path, a
+lane net without parasitics, a 13 um channel, an IR sum over the limit, a
+late data lane). Neither script has been run on routed databases yet.

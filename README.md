@@ -11,49 +11,64 @@ and the top `brc`, with 18 SRAMs.
 
 ![placed top](doc/images/brc_placed.png)
 
-The design is **not signed off**. Both levels are placed at full size; clock
-trees, routing, GDS and the full sign-off runs are the next work.
+The design is **not signed off**. Both levels are placed and have clock
+trees; the lane is globally routed and in detailed routing, and the top has
+been taken to detailed routing on the lane's clock-tree views. The full
+sign-off runs, the hand-off views from the routed lane and the final top are
+the next work.
+
+RTL freeze: the RTL is frozen at commit `4f9db92` (no file under `rtl/` has
+changed since). The floorplan fixes the die at 533.736 x 178.470 um
+(95,256 um2) and the lane at 112.536 x 129.600 um (14,585 um2).
 
 ## Targets and results
 
-Figures come from commit `18e2730` and the runs named; placed timing is at SS (0.63 V,
-100 C) with 5% OCV and 30 ps setup uncertainty, before clock trees and
-extraction, so it is an estimate.
+Figures come from the runs named, at SS (0.63 V, 100 C) with 5% OCV and
+30 ps setup uncertainty unless stated. Stage figures before extraction and
+everything on the top that rests on lane views from its clock-tree stage are
+estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
 | capacity | 3.718 GS/s | 3.7194 GS/s | bench `test=capacity` |
 | bench runs | all pass | 9 of 9 | `signoff run signoff/brc.toml --only bench` |
-| coverage, lines and branches | 90% | 99.4%, 98.5% | `--only coverage` |
+| coverage, lines and branches | 90% | 99.4%, 98.5% (top); 3 of 3 items (lane) | `--only coverage` |
 | mutants caught, all and control | 85%, 70% | 100%, 85% | `--only mutants` |
-| lane cells (synthesis) | 60,000 (30,000 estimated) | 55,412 | `runs/lane_first_synthesis.rst` |
-| top cells (synthesis) | 26,000 (13,000 estimated) | 4,912 | `make brc-synth` |
-| lane setup, placed | WNS >= -47 ps | -13.8 ps (TNS -354 ps); -0.64 ps after its clock tree | `make place`, `make cts`, `runs/lane_placement.rst` |
-| top setup, placed | WNS >= -47 ps | -31.7 ps (TNS -342 ps) | `runs/top_placement.rst` |
-| lane utilization | 58% | 58.2% with taps | `scripts/check_floorplan.py` |
+| lane cells (synthesis) | 60,000 (30,000 estimated) | 50,257 | `make synth`, `runs/lane_route.rst` |
+| top cells (placed) | 26,000 (13,000 estimated) | 6,520 | `make brc-place` |
+| lane setup and hold | met | -0.87 ps, +6.74 ps after its clock tree; -58.3 ps, -24.3 ps at global route | `runs/lane_route.rst` |
+| top setup and hold | met | +0.43 ps, +8.42 ps after its clock tree (estimate) | `runs/top_clock_tree.rst` |
+| lane utilization | 58% | 59.1% placed, 63.7% at global route (with taps) | stage reports |
 | channels between lanes | at most 12 um | 11.88 um | `doc/integration.rst` |
-| SLVT share | at most 32% | lane 3.2%, top 7.3% (placed) | stage reports |
+| SLVT share | at most 32% | lane 8.5% (global route), top 9.2% (placed) | stage reports |
+| core_clk insertion | at most 595 ps | lane registers 555 ps, top registers 554 to 604 ps (estimate) | `runs/top_clock_tree.rst` |
+| core_clk skew | 100 ps, 80 ps in a lane | 28 ps in the lane (placement parasitics) | `runs/lane_route.rst` |
+| fclk insertion and skew | 200 ps; 25 ps | 168 to 171 ps in the lane, 26 ps at the top (estimate) | `runs/lane_route.rst` |
 | scan shift through every chain | every chain | 10 of 10 chains at their stitched length | `scripts/scan_shift_check` |
 | no control output unknown after reset | none | none in 541 cycles | `scripts/reset_x_check` |
-| setup and hold, both modes, SS and FF | met | not run | |
-| core_clk insertion and skew | 595 ps; 100 ps, 80 ps in a lane | not run | |
-| fclk insertion and skew | 200 ps; 25 ps | not run | |
-| per-lane capture window | within 30 ps of the band median | not run | |
+| setup and hold, both modes, SS and FF, flat | met | not run on routed databases | `scripts/flat_timing` |
+| per-lane capture window | within 30 ps of the band median | not run on routed databases | `scripts/targets` |
 | static IR drop | 2.5% per rail (1.0% lane, 1.5% top) | not run | |
 | DRC, LVS | clean | not run | |
 
 ## Status
 
 Closed: specification and interface, bit-exact model with its accuracy
-figures, full-size RTL of both levels, the testbench with nine runs, the
-four-state reset simulation, the scan shift simulation, constraints for both
-modes at both levels, the flow through placement at both levels, the
-floorplan check.
+figures, full-size RTL of both levels and its freeze, the testbench with nine
+runs and coverage in CI, the four-state reset simulation, the scan shift
+simulation with lockup latches where chains change clock tree, constraints
+for both modes at both levels, the flow through global routing at both
+levels, the top's own clock structure (lane trunk, register tree held back by
+the lanes' internal latency, SRAM branches), the floorplan check, and the
+scripts for flat timing and the remaining targets.
 
-Open: clock trees (the lane has one, WNS -10.8 ps), routing, GDS and hand-off
-views; the full sign-off runs at both levels; lockup latches where chains
-cross clock trees; flat timing and the target scripts (insertion, skew,
-capture report, IR sum); RTL freeze.
+Open: the lane's detailed routing (its first iterations took 39 and 45
+minutes and left 13,020 and 2,046 violations), its GDS and hand-off views;
+the top's route and GDS on those views; the full sign-off runs at both levels
+with their pending list; flat timing and the target scripts on the routed
+databases. The lane's utilization (63.7% at global route) is over its 58%
+target, of which 3.2 points are 3,806 hold buffers on scan links between the
+elastic buffer's row clocks.
 
 ## Using it
 
@@ -66,8 +81,8 @@ The test command, which CI runs through `.ci/run`:
 
     bash scripts/ci
 
-It runs the model and own checks (pytest), the bench, mutants and design
-checks of both levels, the lane's flow through global placement with its
+It runs the model and own checks (pytest), the bench, mutants, coverage and
+design checks of both levels, the lane's flow through global placement with its
 constraint checks, the early sign-off runs of both levels, the floorplan check
 and the scan shift simulation.
 
@@ -75,8 +90,9 @@ The flow is driven by make, one level at a time:
 
     make synth LEVEL=brc_lane        # also floorplan, gplace, place, cts, route, final
     make abstract LEVEL=brc_lane     # LEF and one Liberty view per corner
-    make brc-synth brc-place         # the top, with the lane's views
+    make brc-synth brc-place         # the top, with the lane's views; also brc-cts, brc-grt, brc-route, brc-final
     make brc-check                   # floorplan and scan targets
+    make signoff                     # both levels to GDS, the sign-off command and the own checks (hours)
 
 Documents: `doc/specification.rst` (the design, its arithmetic, clocking and
 floorplan), `doc/interface.rst` (ports, packets, registers and the outcome of
