@@ -71,3 +71,26 @@ cells             61,222    61,877
 utilization       63.3%     63.7%
 SLVT share        7.5%      8.5%
 ================= ========= =========
+
+Detailed route
+--------------
+
+Detailed routing (``make route``, 8 threads) started from the globally
+routed database. Far fewer violations were left after the first iteration
+than in the first attempt (13,020 against 21,704), and more wire went to the
+upper layers (M5 28,591 um against 13,600, M6 4,930 um against 3,200), but
+each iteration over the whole lane took 39 to 47 minutes:
+
+.. code-block:: text
+
+   iteration 0   Number of violations = 13020   elapsed 00:39:15   M2 eolKeepOut 3126, M2 Recheck 2720
+   iteration 1   Number of violations = 2046
+   iteration 2   Number of violations = 1337    elapsed 00:47:26   M2 eolKeepOut 267, M3 Metal Spacing 160
+   iteration 3   972 violations at 50% of the lane
+
+Most of what is left lies on M2 and M3, where the cells' pins are reached.
+The run did not end within this pass, so the lane has no routed database,
+GDS or views from it yet. Next steps: fewer of the 3,806 hold buffers on
+scan links (a chain that keeps the flops of one gated clock together crosses
+row clocks 64 times in the elastic buffer instead of at almost every link),
+and the router on more threads in a run of its own.
