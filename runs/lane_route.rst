@@ -86,11 +86,16 @@ each iteration over the whole lane took 39 to 47 minutes:
    iteration 0   Number of violations = 13020   elapsed 00:39:15   M2 eolKeepOut 3126, M2 Recheck 2720
    iteration 1   Number of violations = 2046
    iteration 2   Number of violations = 1337    elapsed 00:47:26   M2 eolKeepOut 267, M3 Metal Spacing 160
-   iteration 3   972 violations at 50% of the lane
+   iteration 3   Number of violations = 46
+   iteration 4   Number of violations = 11
+   iteration 5   Number of violations = 8
+   iteration 6   Number of violations = 5
+   iteration 7   Number of violations = 5      then stubborn-tile iterations
 
-Most of what is left lies on M2 and M3, where the cells' pins are reached.
-The run did not end within this pass, so the lane has no routed database,
-GDS or views from it yet. Next steps: fewer of the 3,806 hold buffers on
+From the fourth iteration on, only tiles around the remaining violations were
+routed again, at 5 to 17 minutes an iteration. The run had not ended when
+this pass stopped, so the lane has no routed database, GDS or views from it
+yet. Next steps: fewer of the 3,806 hold buffers on
 scan links (a chain that keeps the flops of one gated clock together crosses
 row clocks 64 times in the elastic buffer instead of at almost every link),
 and the router on more threads in a run of its own.

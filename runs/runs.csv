@@ -12,3 +12,5 @@ lane_cts_scan_hold,brc_lane,4_cts,-0.87,-0.9,6.74,,,61222,8849.9,lane_route.rst
 lane_grt_layer_adjust,brc_lane,5_1_grt,-58.33,-426.5,-24.25,,,61877,8900.4,lane_route.rst
 top_cts_tree_builder,brc,4_cts,-261.76,-25874.9,-114.29,,,,,top_clock_tree.rst
 top_cts_own_structure,brc,4_cts,0.43,0.0,8.42,,,,,top_clock_tree.rst
+lane_route_second,brc_lane,5_route,,,,,5,,,lane_route.rst
+top_route_early_views,brc,5_route,,,,,9,,,top_route.rst

@@ -62,9 +62,11 @@ levels, the top's own clock structure (lane trunk, register tree held back by
 the lanes' internal latency, SRAM branches), the floorplan check, and the
 scripts for flat timing and the remaining targets.
 
-Open: the lane's detailed routing (its first iterations took 39 and 45
-minutes and left 13,020 and 2,046 violations), its GDS and hand-off views;
-the top's route and GDS on those views; the full sign-off runs at both levels
+Open: the lane's detailed routing (its full-lane iterations took 39 to 47
+minutes each; 13,020 violations after the first, 5 after the seventh), its
+repair on extracted parasitics, GDS and hand-off views;
+the top's route and GDS on those views (on the lane's clock-tree views its
+route stayed at 9 M4 spacing violations); the full sign-off runs at both levels
 with their pending list; flat timing and the target scripts on the routed
 databases. The lane's utilization (63.7% at global route) is over its 58%
 target, of which 3.2 points are 3,806 hold buffers on scan links between the
