@@ -398,6 +398,7 @@ signal                          scheme         bound
 write pointer, fclk to core     Gray, 2 flops  max delay 0.941 ns
 read pointer, core to fclk      Gray, 2 flops  max delay 0.941 ns
 FIFO words                      qualified      by the synchronized write pointer
+write side out of reset         2 flops        a level, into core_clk
 core_rst_n, adcN_rst_n          reset sync     asynchronous assertion
 =============================== ============== =====================================
 

@@ -137,6 +137,37 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
+# clock-domain crossings of the lane (doc/specification.rst, Crossings): the elastic buffer's
+# Gray pointers and its words, the write side's reset state, the two reset inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buffer.read_gray[*]_reg", "u_elastic_buffer.u_write_gray_sync.d[*]_reg"]
+reason = "Gray-coded pointers of the elastic buffer into two-flop synchronizers, bounded by set_max_delay of one core_clk period"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_rx.rst_n_sync_reg"]
+to = ["u_lane_control.u_write_up_sync.meta_sync_reg"]
+reason = "the write side's synchronized reset, a level, tells the core_clk side through a two-flop synchronizer that the link side is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic_buffer.g_row[*].stored[*]_reg"]
+to = ["u_block_framer.queue[*][*]_reg"]
+reason = "words of the elastic buffer, read only at rows that the synchronized write pointer shows written"
+
+[[crossing]]
+scheme = "reset"
+from = ["adc_rst_n", "core_arst_n"]
+reason = "asynchronous reset inputs, asserted at once and released through the lane's reset synchronizers in fclk and core_clk"
+
+# scan is inserted after synthesis; functional mode holds scan_en low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched and scan_out is driven after synthesis; the RTL ties scan_out low"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/brc_lane.func.sdc"]
