@@ -156,10 +156,12 @@ module block_buffers
     end
   end
 
-  // no bank is read and written in one cycle
+  // No bank is read and written in one cycle. A simulation that starts from
+  // arbitrary state can see an edge at time 0, before the reset input has acted
+  // on rst_n, so that edge is not judged.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ((write_hit & read_window) == '0);
+      assert ($time == 0 || (write_hit & read_window) == '0);
     end
   end
 
