@@ -13,6 +13,34 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
+# clock-domain crossings of the top (doc/specification.rst, Crossings); those
+# inside the lanes are listed and checked in signoff/brc_lane.toml
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.meta_sync_reg", "core_srst_n_sync_reg"]
+reason = "the core reset input, asserted at once and released through the top's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "adc*_rst_n"]
+to = ["u_lane*.core_arst_n", "u_lane*.adc_rst_n"]
+reason = "the reset inputs go straight to each lane's own reset synchronizers, which the lane's sign-off checks as reset crossings"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in", "u_lane*.scan_out"]
+to = ["u_lane*.scan_in", "scan_lockup_*"]
+reason = "scan chain links, which carry data only in shift mode; scan_en holds them in functional mode"
+
+# scan is inserted after synthesis; functional mode holds scan_en low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched and scan_out is driven after synthesis; the RTL ties scan_out low"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/brc.func.sdc"]

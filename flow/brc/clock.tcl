@@ -15,11 +15,12 @@ proc place_at {inst location} {
   $inst setPlacementStatus PLACED
 }
 
-# a clock buffer on a new net of the same name
+# a clock buffer on a new net, named after the buffer with _y added: a netlist
+# can't hold a cell and a wire of one name
 proc new_buffer {name master input location} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_y]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
