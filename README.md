@@ -17,8 +17,10 @@ been taken to detailed routing on the lane's clock-tree views. The full
 sign-off runs, the hand-off views from the routed lane and the final top are
 the next work.
 
-RTL freeze: the RTL is frozen at commit `4f9db92` (no file under `rtl/` has
-changed since). The floorplan fixes the die at 533.736 x 178.470 um
+RTL freeze: the RTL is frozen at commit `4f9db92`. Since then one line under
+`rtl/` has changed: the bank assertion in `block_buffers` leaves out the edge
+at time 0 (commit `3447370`, `runs/signoff_logic_preview.rst`); synthesis
+ignores assertions, so no netlist changes. The floorplan fixes the die at 533.736 x 178.470 um
 (95,256 um2) and the lane at 112.536 x 129.600 um (14,585 um2).
 
 ## Targets and results
@@ -86,7 +88,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the model and own checks (pytest), the bench, mutants, coverage and
 design checks of both levels, the lane's flow through global placement with its
 constraint checks, the early sign-off runs of both levels, the floorplan check
-and the scan shift simulation.
+and the scan shift simulation, in two tracks side by side (benches, and flow),
+each on half of `THREADS` (default 8).
 
 The flow is driven by make, one level at a time:
 
