@@ -16,7 +16,7 @@ COMMON = flow/common/kit.tcl flow/$(LEVEL)/setup.tcl
 OPEN = $(COMMON) flow/common/open.tcl flow/common/report.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan gplace place cts grt route final abstract ci-flow signoff clean FORCE
+.PHONY: synth floorplan gplace place cts grt droute route final abstract ci-flow signoff clean FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -24,6 +24,7 @@ gplace: $(BUILD_DIR)/3_1_gplace.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
+droute: $(BUILD_DIR)/5_2_droute.odb
 route: $(BUILD_DIR)/5_route.odb
 final: $(BUILD_DIR)/6_final.odb
 abstract: $(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_SS.lib $(BUILD_DIR)/$(LEVEL)_FF.lib $(BUILD_DIR)/$(LEVEL)_TT.lib
@@ -51,7 +52,10 @@ $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/4_cts.odb FORCE
 	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/repair.tcl flow/common/grt.tcl
 
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_1_grt.odb FORCE
-	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/repair.tcl flow/common/route.tcl flow/common/eco.tcl
+	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/route.tcl
+
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_2_droute.odb FORCE
+	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/repair.tcl flow/common/eco.tcl
 
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_route.odb FORCE
 	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/final.tcl scripts/def_to_gds.py
@@ -78,8 +82,12 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.stamp
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_1_grt.log flow/common/grt.tcl
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.stamp
-	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_route.log flow/common/route.tcl
+$(BUILD_DIR)/5_2_droute.odb: $(BUILD_DIR)/route.stamp
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_2_droute.log flow/common/route.tcl
+
+# repair on extracted parasitics and the reroute of what it touched
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/eco.stamp
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_route.log flow/common/eco.tcl
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_final.log flow/common/final.tcl

@@ -42,7 +42,10 @@ $(TOP_BUILD)/top_grt.stamp: $(TOP_BUILD)/4_cts.odb FORCE
 	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/repair.tcl flow/common/grt.tcl
 
 $(TOP_BUILD)/top_route.stamp: $(TOP_BUILD)/5_1_grt.odb FORCE
-	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/repair.tcl flow/common/route.tcl flow/common/eco.tcl
+	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/route.tcl
+
+$(TOP_BUILD)/top_eco.stamp: $(TOP_BUILD)/5_2_droute.odb FORCE
+	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/repair.tcl flow/common/eco.tcl
 
 $(TOP_BUILD)/top_final.stamp: $(TOP_BUILD)/5_route.odb FORCE
 	@scripts/content_stamp $@ $< $(LANE_VIEWS)/6_final.gds $(TOP_OPEN) $(TOP_SDC) flow/common/final.tcl scripts/def_to_gds.py
@@ -65,8 +68,11 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/top_cts.stamp
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/top_grt.stamp
 	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_BUILD)/logs/5_1_grt.log flow/common/grt.tcl
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/top_route.stamp
-	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_BUILD)/logs/5_route.log flow/common/route.tcl
+$(TOP_BUILD)/5_2_droute.odb: $(TOP_BUILD)/top_route.stamp
+	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_BUILD)/logs/5_2_droute.log flow/common/route.tcl
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/top_eco.stamp
+	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_BUILD)/logs/5_route.log flow/common/eco.tcl
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/top_final.stamp
 	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_BUILD)/logs/6_final.log flow/common/final.tcl

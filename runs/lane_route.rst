@@ -93,9 +93,55 @@ each iteration over the whole lane took 39 to 47 minutes:
    iteration 7   Number of violations = 5      then stubborn-tile iterations
 
 From the fourth iteration on, only tiles around the remaining violations were
-routed again, at 5 to 17 minutes an iteration. The run had not ended when
-this pass stopped, so the lane has no routed database, GDS or views from it
-yet. Next steps: fewer of the 3,806 hold buffers on
-scan links (a chain that keeps the flops of one gated clock together crosses
-row clocks 64 times in the elastic buffer instead of at almost every link),
-and the router on more threads in a run of its own.
+routed again, at 5 to 17 minutes an iteration. That run had not ended when
+the pass stopped.
+
+Detailed route, completed
+-------------------------
+
+The same stage was run again from the same global-route database on 12
+threads (``make LEVEL=brc_lane THREADS=12 route``). The iterations repeated the
+first run's counts exactly, and the first stubborn-tile iteration cleared the
+last five:
+
+.. code-block:: text
+
+   iteration 7   Number of violations = 5      elapsed 00:02:07   M2 eolKeepOut 3, M3 Metal Spacing 2
+   iteration 8   Number of violations = 0      elapsed 00:16:05   (stubborn tiles)
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 27:55:27, elapsed time = 03:29:41, peak = 25912.67 (MB)
+   Total wire length = 245837 um   (M2 51,580; M3 97,322; M4 63,198; M5 28,651; M6 5,085)
+   Total number of vias = 560109
+
+The routed database (``5_2_droute``) on extracted parasitics (rcx rules of
+the kit), at SS for setup and FF for hold:
+
+.. code-block:: text
+
+   wns max 0.00
+   worst slack max 37.89
+   worst slack min -30.50
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 306 endpoints with hold violations.
+
+Setup was met with 37.9 ps to spare (-58.3 ps at global route); 306
+endpoints missed hold by up to 30.5 ps (``lane_index_q[0]_reg/D``, TNS
+-221 ps). Hold repair mended them all (final hold +6.37 ps), but the
+incremental global route of the 675 nets that it touched then stopped:
+
+.. code-block:: text
+
+   eco: 675 nets rerouted
+   [ERROR GRT-0116] Global routing finished with congestion.
+   Error: route.tcl, 13 GRT-0116
+
+The incremental route keeps the layer adjustments (M2 0.6, M3 0.45) that
+spread the first global route, which leave too little room for the
+rerouted nets in a lane at 63.7%. The repair now runs with
+``global_route -end_incremental -allow_congestion``, leaving the tracks to the
+detailed router. Since the repair stopped after the detailed route had been
+saved, the route is now a stage of its own (``5_2_droute``, ``make droute``)
+and the repair another (``5_route``, ``flow/common/eco.tcl``), so that a
+failed repair no longer costs the route. The saved database is the one that
+the split route stage gives (the same commands up to the save), and its stamp
+was rewritten for the split stage rather than routing the lane again.

@@ -1,5 +1,4 @@
 source flow/common/open.tcl
-source flow/common/repair.tcl
 
 open_stage 5_1_grt
 set_dont_use $dont_use
@@ -8,9 +7,7 @@ set ::clock_tree_built 1
 read_constraints
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc [report_file 5_route drc] -verbose 1
+detailed_route -output_drc [report_file 5_2_droute drc] -verbose 1
 
-source flow/common/eco.tcl
-
-report_design_size 5_route
-save_stage 5_route
+report_design_size 5_2_droute
+save_stage 5_2_droute
