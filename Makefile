@@ -1,12 +1,15 @@
 LEVEL ?= brc_lane
 THREADS ?= 4
 ABSTRACT_FROM ?= 6_final
+# the stage that the final stage fills and writes out: 5_route (after the
+# repair on extracted parasitics), or 5_2_droute (the routed database as it is)
+FINAL_FROM ?= 5_route
 
 BUILD_DIR := build/$(LEVEL)
 RTL_FILES = $(shell scripts/rtl_files $(LEVEL))
 SDC_FILES = constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc
 
-export LEVEL THREADS BUILD_DIR RTL_FILES ABSTRACT_FROM
+export LEVEL THREADS BUILD_DIR RTL_FILES ABSTRACT_FROM FINAL_FROM
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -57,7 +60,7 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_1_grt.odb FORCE
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_2_droute.odb FORCE
 	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/repair.tcl flow/common/eco.tcl
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_route.odb FORCE
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE
 	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/final.tcl scripts/def_to_gds.py
 
 $(BUILD_DIR)/abstract.stamp: $(BUILD_DIR)/$(ABSTRACT_FROM).odb FORCE

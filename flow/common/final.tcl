@@ -1,6 +1,6 @@
 source flow/common/open.tcl
 
-open_stage 5_route
+open_stage $::env(FINAL_FROM)
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
