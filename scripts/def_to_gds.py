@@ -1,4 +1,6 @@
 # klayout -zz -rd def_file=FILE -rd lefs="FILES" -rd gds="FILES" -rd tech=FILE -rd out=FILE -r scripts/def_to_gds.py
+import sys
+
 import pya
 
 technology = pya.Technology()
@@ -17,6 +19,7 @@ top = layout.top_cell()
 # every instance must have found its cell layout
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index()]
 if empty:
-    raise SystemExit(f"def_to_gds: no layout for {', '.join(sorted(empty)[:10])}")
+    print(f"def_to_gds: no layout for {', '.join(sorted(empty)[:10])}", file=sys.stderr)
+    sys.exit(1)
 
 layout.write(out)

@@ -136,11 +136,16 @@ proc buffer_inst {band bank copy} {
   return [find_macro "band${band}_${bank}_$copy"]
 }
 
+# Stacked SRAMs stand two rows apart: a fakeram's lowest read-data pin lies on
+# its bottom edge, and against the macro below it the router left one M4
+# spacing fault a stack that it could not mend.
+set macro_gap [expr {2 * $row_height}]
+
 proc place_group {band center} {
-  global buffer_width buffer_height
+  global buffer_width buffer_height macro_gap
   set left [expr {$center - $buffer_width}]
   foreach bank {ping pong} level {0 1} {
-    set y [expr {$::pin_margin + $level * $buffer_height}]
+    set y [expr {$::pin_margin + $level * ($buffer_height + $macro_gap)}]
     place_macro -macro_name [[buffer_inst $band $bank a] getName] \
       -location [list $left $y] -orientation R0
     place_macro -macro_name [[buffer_inst $band $bank b] getName] \
@@ -168,7 +173,7 @@ if {$band1_right - $keepout_right >= $group_width + $adc_bus_width} {
   foreach bank {ping pong} {
     foreach copy {a b} {
       place_macro -macro_name [[buffer_inst 1 $bank $copy] getName] \
-        -location [list $band1_left [expr {$pin_margin + $level * $buffer_height}]] -orientation R0
+        -location [list $band1_left [expr {$pin_margin + $level * ($buffer_height + $macro_gap)}]] -orientation R0
       incr level
     }
   }
@@ -181,7 +186,7 @@ set table_top [expr {$lane_y + $lane_height}]
 foreach table {0 1} {
   set inst [find_macro "table$table"]
   place_macro -macro_name [$inst getName] \
-    -location [list $table_left [expr {$table_top - (2 - $table) * $table_height}]] -orientation R0
+    -location [list $table_left [expr {$table_top - (2 - $table) * $table_height - (1 - $table) * $macro_gap}]] -orientation R0
 }
 
 foreach inst [$block getInsts] {

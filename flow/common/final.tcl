@@ -34,6 +34,10 @@ if {[info exists macro_lefs]} {
   lappend lefs {*}$macro_lefs
   lappend layouts {*}$macro_gds
 }
+# KLayout reads LEF paths from the DEF's folder, so every path goes in absolute
+set lefs [lmap path $lefs {file normalize $path}]
+set layouts [lmap path $layouts {file normalize $path}]
+file delete -force $build/6_final.gds
 exec klayout -zz \
   -rd def_file=$build/6_final.def \
   -rd lefs=[join $lefs] \
@@ -41,3 +45,6 @@ exec klayout -zz \
   -rd tech=$kit_dir/KLayout/asap7.lyt \
   -rd out=$build/6_final.gds \
   -r scripts/def_to_gds.py >@ stdout 2>@ stderr
+if {![file exists $build/6_final.gds]} {
+  error "final: KLayout wrote no $build/6_final.gds"
+}
