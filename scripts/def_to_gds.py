@@ -1,4 +1,5 @@
-# klayout -zz -rd def_file=FILE -rd lefs="FILES" -rd gds="FILES" -rd tech=FILE -rd out=FILE -r scripts/def_to_gds.py
+# klayout -zz -rd def_file=FILE -rd lefs="FILES" -rd gds="FILES" -rd tech=FILE -rd out=FILE [-rd allow_empty="CELLS"] -r scripts/def_to_gds.py
+# allow_empty names macros that have a LEF and no layout (the kit's fakeram SRAMs)
 import sys
 
 import pya
@@ -17,7 +18,9 @@ layout.read(def_file, options)
 top = layout.top_cell()
 
 # every instance must have found its cell layout
-empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index()]
+allowed = set(globals().get("allow_empty", "").split())
+empty = [cell.name for cell in layout.each_cell()
+         if cell.is_empty() and cell.cell_index() != top.cell_index() and cell.name not in allowed]
 if empty:
     print(f"def_to_gds: no layout for {', '.join(sorted(empty)[:10])}", file=sys.stderr)
     sys.exit(1)

@@ -44,6 +44,7 @@ exec klayout -zz \
   -rd gds=[join $layouts] \
   -rd tech=$kit_dir/KLayout/asap7.lyt \
   -rd out=$build/6_final.gds \
+  -rd allow_empty=[expr {[info exists srams] ? [join $srams] : ""}] \
   -r scripts/def_to_gds.py >@ stdout 2>@ stderr
 if {![file exists $build/6_final.gds]} {
   error "final: KLayout wrote no $build/6_final.gds"
