@@ -15,6 +15,12 @@ filler_placement $fillers
 global_connect
 check_placement
 
+# The database and the DEF are written before extraction, which drops the
+# router's patches (the metal that it adds for minimum area).
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+save_stage 6_final
+
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
 foreach corner {SS FF} {
@@ -23,9 +29,6 @@ foreach corner {SS FF} {
 
 report_design_size 6_final
 report_stage_timing 6_final
-write_def $build/6_final.def
-write_verilog $build/6_final.v
-save_stage 6_final
 
 # macros without a layout (the SRAMs) are drawn from their LEF
 set lefs [concat $kit_tech_lef [kit_lefs $flavours]]
