@@ -124,9 +124,15 @@ the kit), at SS for setup and FF for hold:
    [INFO RSZ-0098] No setup violations found
    [INFO RSZ-0046] Found 306 endpoints with hold violations.
 
-Setup was met with 37.9 ps to spare (-58.3 ps at global route); 306
-endpoints missed hold by up to 30.5 ps (``lane_index_q[0]_reg/D``, TNS
--221 ps). Hold repair mended them all (final hold +6.37 ps), but the
+By that report setup was met with 37.9 ps to spare (-58.3 ps at global
+route) and 306 endpoints missed hold by up to 30.5 ps
+(``lane_index_q[0]_reg/D``, TNS -221 ps). That report rests on one
+``extract_parasitics`` for both corners. The final stage, which writes the
+SPEF and reads it once for each corner, gives setup -57.09 ps (TNS
+-158.3 ps, the elastic buffer's read pointer into the framer's queue again)
+and hold -13.58 ps at FF; sign-off's own extraction gives the same
+(-57.09 ps and -13.58 ps). The repair stage's slack test now comes too early
+to be trusted, and is to read the SPEF by corner as the final stage does. Hold repair mended them all (final hold +6.37 ps), but the
 incremental global route of the 675 nets that it touched then stopped:
 
 .. code-block:: text

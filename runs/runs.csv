@@ -14,3 +14,8 @@ top_cts_tree_builder,brc,4_cts,-261.76,-25874.9,-114.29,,,,,top_clock_tree.rst
 top_cts_own_structure,brc,4_cts,0.43,0.0,8.42,,,,,top_clock_tree.rst
 lane_route_second,brc_lane,5_route,,,,,5,,,lane_route.rst
 top_route_early_views,brc,5_route,,,,,9,,,top_route.rst
+lane_route_completed,brc_lane,5_2_droute,,,,,0,61877,8900.4,lane_route.rst
+lane_final_from_droute,brc_lane,6_final,-57.09,-158.3,-13.58,,,61877,8900.4,signoff_first_pass.rst
+lane_signoff_first,brc_lane,signoff,-57.09,,-13.58,,,61877,8900.4,signoff_first_pass.rst
+top_route_cts_views,brc,5_2_droute,,,,,9,,,top_route.rst
+top_final_cts_views,brc,6_final,-34.96,-344.9,3.38,,9,7918,63754.8,top_route.rst

@@ -9,13 +9,20 @@ the bands and a 64-point inverse FFT per output phase. It is built in ASAP7 at
 1.0625 GHz in two levels, the band lane partition `brc_lane` (placed four times)
 and the top `brc`, with 18 SRAMs.
 
-![placed top](doc/images/brc_placed.png)
+![routed top](doc/images/brc_routed.png)
 
-The design is **not signed off**. Both levels are placed and have clock
-trees; the lane is globally routed and in detailed routing, and the top has
-been taken to detailed routing on the lane's clock-tree views. The full
-sign-off runs, the hand-off views from the routed lane and the final top are
-the next work.
+The routed top of this pass with its four routed lanes (R0, R0, MY, MY), the
+coefficient tables in the spine, the band buffer SRAMs along the south edge and
+the hatched keep-out; cell outlines (fill included) and M3 and M4 drawn
+(`scripts/layout_picture.py` on the final DEFs of both levels).
+
+The design is **not signed off**. Both levels are routed, have a GDS and a
+full `signoff run` on record (`runs/signoff_first_pass.rst`); neither passes,
+and every miss stands in `signoff/pending` with its figure. The lane's
+databases were written before the final stage kept the router's patches, the
+top was routed on the lane's clock-tree views, and the repair stage after
+routing was not run at either level: these three account for most of the
+misses, and the next pass rebuilds from the committed flow.
 
 RTL freeze: the RTL is frozen at commit `4f9db92`. Since then one line under
 `rtl/` has changed: the bank assertion in `block_buffers` leaves out the edge
@@ -26,53 +33,56 @@ ignores assertions, so no netlist changes. The floorplan fixes the die at 533.73
 ## Targets and results
 
 Figures come from the runs named, at SS (0.63 V, 100 C) with 5% OCV and
-30 ps setup uncertainty unless stated. Stage figures before extraction and
-everything on the top that rests on lane views from its clock-tree stage are
-estimates.
+30 ps setup uncertainty unless stated; the sign-off figures are from the runs
+of `runs/signoff_first_pass.rst` (commits fd23364 and 8cf02f5 for the
+databases). Figures on paths through the SRAMs rest on their typical-only
+view, and top figures from the lane's clock-tree views are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
 | capacity | 3.718 GS/s | 3.7194 GS/s | bench `test=capacity` |
-| bench runs | all pass | 9 of 9 | `signoff run signoff/brc.toml --only bench` |
-| coverage, lines and branches | 90% | 99.4%, 98.5% (top); 3 of 3 items (lane) | `--only coverage` |
-| mutants caught, all and control | 85%, 70% | 100%, 85% | `--only mutants` |
-| lane cells (synthesis) | 60,000 (30,000 estimated) | 50,257 | `make synth`, `runs/lane_route.rst` |
-| top cells (placed) | 26,000 (13,000 estimated) | 6,520 | `make brc-place` |
-| lane setup and hold | met | -0.87 ps, +6.74 ps after its clock tree; -58.3 ps, -24.3 ps at global route | `runs/lane_route.rst` |
-| top setup and hold | met | +0.43 ps, +8.42 ps after its clock tree (estimate) | `runs/top_clock_tree.rst` |
-| lane utilization | 58% | 59.1% placed, 63.7% at global route (with taps) | stage reports |
+| bench runs, RTL and gates | all pass | lane 14 of 14, top 17 of 17; gatesim 18 of 18 at both | `signoff run` (first pass) |
+| coverage, lines and branches | 90% | 99.4%, 98.5% (top); 3 of 3 items at both | `signoff run` |
+| mutants caught, all and control | 85%, 70% | 100%, 85% | `--only mutants` (CI) |
+| equivalence, RTL match, crossings | pass | pass at both levels | `signoff run` |
+| lane cells (synthesis) | 60,000 (30,000 estimated) | 50,257 | `runs/lane_route.rst` |
+| top cells (final, without lanes) | 26,000 (13,000 estimated) | 7,918 | `runs/top_route.rst` |
+| lane setup and hold, SS/FF | met | setup -57.1 ps (4 endpoints), hold -13.6 ps (56) | `signoff run` slack |
+| top setup and hold, SS/FF | met | setup -7.5 ps (1), hold -10.2 ps (6, estimate) | `signoff run` slack |
+| shift mode | met | lane setup -330 ps at the chain's first flop; hold -20.5 ps | `signoff run` slack |
+| flat timing, both modes, SS and FF | met | func setup -59.6 ps, hold -14.6 ps; shift setup -441.6 ps, hold -80.5 ps | `scripts/flat_timing` |
+| lane utilization | 58% | 63.7% with taps (final) | final stage report |
 | channels between lanes | at most 12 um | 11.88 um | `doc/integration.rst` |
-| SLVT share | at most 32% | lane 8.5% (global route), top 9.2% (placed) | stage reports |
-| core_clk insertion | at most 595 ps | lane registers 555 ps, top registers 554 to 604 ps (estimate) | `runs/top_clock_tree.rst` |
-| core_clk skew | 100 ps, 80 ps in a lane | 28 ps in the lane (placement parasitics) | `runs/lane_route.rst` |
-| fclk insertion and skew | 200 ps; 25 ps | 168 to 171 ps in the lane, 26 ps at the top (estimate) | `runs/lane_route.rst` |
-| scan shift through every chain | every chain | 10 of 10 chains at their stitched length | `scripts/scan_shift_check` |
+| SLVT share | at most 32% | lane 8.5%, top 12.1% (final) | final stage reports |
+| core_clk insertion | at most 595 ps | lane view 258 ps (SS); top registers 540 to 626 ps on the clock-tree views (estimate) | `runs/top_route.rst` |
+| fclk insertion and skew | 200 ps; 25 ps | 168 to 171 ps in the lane (placement parasitics) | `runs/lane_route.rst` |
+| scan shift through every chain | every chain | 10 of 10 on the final netlists | `scripts/scan_shift_check` |
 | no control output unknown after reset | none | none in 541 cycles | `scripts/reset_x_check` |
-| setup and hold, both modes, SS and FF, flat | met | not run on routed databases | `scripts/flat_timing` |
-| per-lane capture window | within 30 ps of the band median | not run on routed databases | `scripts/targets` |
-| static IR drop | 2.5% per rail (1.0% lane, 1.5% top) | not run | |
-| DRC, LVS | clean | not run | |
+| static IR drop | 1.0% lane, 1.5% top | lane passes; top 11.2% VDD, 12.3% VSS | `signoff run` ir |
+| routing, DRC, LVS | clean | fail at both levels (missing patches; top shorts) | `signoff run` |
 
 ## Status
 
-Closed: specification and interface, bit-exact model with its accuracy
-figures, full-size RTL of both levels and its freeze, the testbench with nine
-runs and coverage in CI, the four-state reset simulation, the scan shift
-simulation with lockup latches where chains change clock tree, constraints
-for both modes at both levels, the flow through global routing at both
-levels, the top's own clock structure (lane trunk, register tree held back by
-the lanes' internal latency, SRAM branches), the floorplan check, and the
-scripts for flat timing and the remaining targets.
+Closed: specification and interface, bit-exact model, full-size RTL of both
+levels and its freeze, the testbench with coverage in CI, the four-state reset
+simulation, scan with lockup latches and its shift simulation on the final
+netlists, constraints for both modes at both levels, the clock-domain
+crossings and inserted scan listed for sign-off, the flow to GDS at both
+levels, the floorplan check, flat timing and target scripts.
 
-Open: the lane's detailed routing (its full-lane iterations took 39 to 47
-minutes each; 13,020 violations after the first, 5 after the seventh), its
-repair on extracted parasitics, GDS and hand-off views;
-the top's route and GDS on those views (on the lane's clock-tree views its
-route stayed at 9 M4 spacing violations); the full sign-off runs at both levels
-with their pending list; flat timing and the target scripts on the routed
-databases. The lane's utilization (63.7% at global route) is over its 58%
-target, of which 3.2 points are 3,806 hold buffers on scan links between the
-elastic buffer's row clocks.
+Open, with the figures in `signoff/pending`:
+
+- Final stage: the databases of this pass lack the router's patches (fixed in
+  the flow, commit 7ec4009; not yet rerun at full size).
+- Repair after routing: the repair stage's reroute started over on every net,
+  so it was stopped; the lane's hold misses (scan links) and the top's wait
+  for a repair that reroutes only what it touched.
+- Top: to be built again on the routed lane's views (18 shorts at the lane pin
+  bands), with stacked SRAMs two rows apart (9 M4 spacing faults); IR drop at
+  the SRAMs (11 to 12%); lockup latch inputs unconstrained; scan-out slew.
+- Lane: the read pointer's fan-out into the framer (-57.1 ps); the scan chain
+  must not start on a falling-edge capture flop (shift -330 ps); utilization
+  63.7% against 58%.
 
 ## Using it
 
@@ -93,7 +103,8 @@ each on half of `THREADS` (default 8).
 
 The flow is driven by make, one level at a time:
 
-    make synth LEVEL=brc_lane        # also floorplan, gplace, place, cts, route, final
+    make synth LEVEL=brc_lane        # also floorplan, gplace, place, cts, grt, droute, route, final
+    make final LEVEL=brc_lane FINAL_FROM=5_2_droute   # final stage from the routed database, without the repair stage
     make abstract LEVEL=brc_lane     # LEF and one Liberty view per corner
     make brc-synth brc-place         # the top, with the lane's views; also brc-cts, brc-grt, brc-route, brc-final
     make brc-check                   # floorplan and scan targets
