@@ -120,3 +120,73 @@ its obstructions follow the lane's shapes at that stage, so the top's router
 used room in the 2 um pin bands where the routed lane now has wires. The top
 is to be built again on the routed lane's views. The IR drop at the SRAMs is
 not yet diagnosed.
+
+Own scripts on the final databases
+----------------------------------
+
+``scripts/scan_shift_check --lane-db build/brc_lane/6_final.odb --top-db
+build/brc/6_final.odb``: all ten chains shift at their stitched lengths (top
+4,363 to 4,369 flops, lane 4,287 and 4,288). ``scripts/reset_x_check``: pass
+(541 cycles). ``scripts/flat_timing`` (both netlists, top SPEF then the four
+lane SPEFs):
+
+.. code-block:: text
+
+   mode   corner  setup WNS  TNS       failing  hold WNS  TNS       failing  parasitics  result
+   func   SS      -59.6      -845.5    27       -13.5     -13.5     2        annotated   FAIL
+   func   FF      219.4      0.0       0        -14.6     -1390.0   240      annotated   FAIL
+   shift  SS      -441.6     -30072.1  88       -30.9     -789.5    74       annotated   FAIL
+   shift  FF      -263.8     -16826.7  88       -80.5     -14669.4  480      annotated   FAIL
+
+``scripts/targets --only utilization,channels,slvt,clocks,capture`` (the IR
+group needs the top's sign-off report, which was not finished): 43 passed, 2
+missed.
+
+.. code-block:: text
+
+   target                    measured                                                             limit           result
+   lane utilization          63.7% (cells and taps over 14066.3 um2 of core, 63.3% without taps)  at most 58%     miss
+   channel lane 0 to 1       11.880 um                                                            at most 12 um   pass
+   channel lane 2 to 3       11.880 um                                                            at most 12 um   pass
+   slvt share lane           8.5% (5255 of 61877 cells, no fill, decap or taps)                   at most 32%     pass
+   slvt share top            12.2% (962 of 7896 cells, no fill, decap or taps)                    at most 32%     pass
+   core_clk insertion SS     601.6 ps (bfly_data[113]_reg/CLK)                                    at most 595 ps  miss
+   core_clk skew SS chip     98.1 ps (23872 flops)                                                at most 100 ps  pass
+   core_clk skew SS u_lane0  27.8 ps (5807 flops)                                                 at most 80 ps   pass
+   core_clk skew SS u_lane1  27.8 ps (5807 flops)                                                 at most 80 ps   pass
+   core_clk skew SS u_lane2  27.8 ps (5807 flops)                                                 at most 80 ps   pass
+   core_clk skew SS u_lane3  27.8 ps (5807 flops)                                                 at most 80 ps   pass
+   core_clk insertion FF     368.7 ps (bfly_data[113]_reg/CLK)                                    at most 595 ps  pass
+   core_clk skew FF chip     72.0 ps (23872 flops)                                                at most 100 ps  pass
+   core_clk skew FF u_lane0  24.3 ps (5807 flops)                                                 at most 80 ps   pass
+   core_clk skew FF u_lane1  24.3 ps (5807 flops)                                                 at most 80 ps   pass
+   core_clk skew FF u_lane2  24.3 ps (5807 flops)                                                 at most 80 ps   pass
+   core_clk skew FF u_lane3  24.3 ps (5807 flops)                                                 at most 80 ps   pass
+   fclk0 insertion SS        170.7 ps (u_lane0/u_adc_rx.fall_capture[12]_reg)                     at most 200 ps  pass
+   fclk0 skew SS             14.1 ps (42 capture flops)                                           at most 25 ps   pass
+   fclk0 insertion FF        108.6 ps (u_lane0/u_adc_rx.fall_capture[12]_reg)                     at most 200 ps  pass
+   fclk0 skew FF             16.1 ps (42 capture flops)                                           at most 25 ps   pass
+   fclk1 insertion SS        195.2 ps (u_lane1/u_adc_rx.fall_capture[12]_reg)                     at most 200 ps  pass
+   fclk1 skew SS             14.5 ps (42 capture flops)                                           at most 25 ps   pass
+   fclk1 insertion FF        126.9 ps (u_lane1/u_adc_rx.fall_capture[12]_reg)                     at most 200 ps  pass
+   fclk1 skew FF             18.5 ps (42 capture flops)                                           at most 25 ps   pass
+   fclk2 insertion SS        168.3 ps (u_lane2/u_adc_rx.fall_capture[12]_reg)                     at most 200 ps  pass
+   fclk2 skew SS             12.6 ps (42 capture flops)                                           at most 25 ps   pass
+   fclk2 insertion FF        106.5 ps (u_lane2/u_adc_rx.fall_capture[12]_reg)                     at most 200 ps  pass
+   fclk2 skew FF             14.9 ps (42 capture flops)                                           at most 25 ps   pass
+   fclk3 insertion SS        168.9 ps (u_lane3/u_adc_rx.fall_capture[12]_reg)                     at most 200 ps  pass
+   fclk3 skew SS             13.4 ps (42 capture flops)                                           at most 25 ps   pass
+   fclk3 insertion FF        107.2 ps (u_lane3/u_adc_rx.fall_capture[12]_reg)                     at most 200 ps  pass
+   fclk3 skew FF             15.5 ps (42 capture flops)                                           at most 25 ps   pass
+   capture band 0 SS spread  22.4 ps (median -95.9 ps)                                            at most 30 ps   pass
+   capture band 0 FF spread  15.4 ps (median -65.1 ps)                                            at most 30 ps   pass
+   capture band 0 window     setup 440.8 ps, hold 299.9 ps                                        at least 0 ps   pass
+   capture band 1 SS spread  26.4 ps (median -84.9 ps)                                            at most 30 ps   pass
+   capture band 1 FF spread  16.3 ps (median -62.0 ps)                                            at most 30 ps   pass
+   capture band 1 window     setup 430.1 ps, hold 300.1 ps                                        at least 0 ps   pass
+   capture band 2 SS spread  21.2 ps (median -92.4 ps)                                            at most 30 ps   pass
+   capture band 2 FF spread  14.3 ps (median -62.2 ps)                                            at most 30 ps   pass
+   capture band 2 window     setup 439.4 ps, hold 304.2 ps                                        at least 0 ps   pass
+   capture band 3 SS spread  22.9 ps (median -94.4 ps)                                            at most 30 ps   pass
+   capture band 3 FF spread  15.6 ps (median -64.0 ps)                                            at most 30 ps   pass
+   capture band 3 window     setup 439.4 ps, hold 301.7 ps                                        at least 0 ps   pass
