@@ -51,14 +51,16 @@ view, and top figures from the lane's clock-tree views are estimates.
 | top setup and hold, SS/FF | met | setup -7.5 ps (1), hold -10.2 ps (6, estimate) | `signoff run` slack |
 | shift mode | met | lane setup -330 ps at the chain's first flop; hold -20.5 ps | `signoff run` slack |
 | flat timing, both modes, SS and FF | met | func setup -59.6 ps, hold -14.6 ps; shift setup -441.6 ps, hold -80.5 ps | `scripts/flat_timing` |
-| lane utilization | 58% | 63.7% with taps (final) | final stage report |
+| lane utilization | 58% | 63.7% with taps (final) | `scripts/targets` |
 | channels between lanes | at most 12 um | 11.88 um | `doc/integration.rst` |
-| SLVT share | at most 32% | lane 8.5%, top 12.1% (final) | final stage reports |
-| core_clk insertion | at most 595 ps | lane view 258 ps (SS); top registers 540 to 626 ps on the clock-tree views (estimate) | `runs/top_route.rst` |
-| fclk insertion and skew | 200 ps; 25 ps | 168 to 171 ps in the lane (placement parasitics) | `runs/lane_route.rst` |
+| SLVT share | at most 32% | lane 8.5%, top 12.2% (final) | `scripts/targets` |
+| core_clk insertion | at most 595 ps | 601.6 ps at SS (top register), 368.7 ps at FF | `scripts/targets` |
+| core_clk skew | 100 ps, 80 ps in a lane | 98.1 ps chip, 27.8 ps in each lane (SS) | `scripts/targets` |
+| fclk insertion and skew | 200 ps; 25 ps | 168.3 to 195.2 ps; 12.6 to 18.5 ps over each band's 42 capture flops | `scripts/targets` |
+| per-lane capture | within 30 ps of the band median, window met | spread at most 26.4 ps (band 1, SS); windows met at SS and FF | `scripts/targets` |
 | scan shift through every chain | every chain | 10 of 10 on the final netlists | `scripts/scan_shift_check` |
 | no control output unknown after reset | none | none in 541 cycles | `scripts/reset_x_check` |
-| static IR drop | 1.0% lane, 1.5% top | lane passes; top 11.2% VDD, 12.3% VSS | `signoff run` ir |
+| static IR drop | 1.0% lane, 1.5% top; 2.5% summed | lane passes; top 11.2% VDD, 12.3% VSS; sum not measured | `signoff run` ir |
 | routing, DRC, LVS | clean | fail at both levels (missing patches; top shorts) | `signoff run` |
 
 ## Status
