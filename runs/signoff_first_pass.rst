@@ -69,7 +69,14 @@ The routing, lvs and drc faults come from the missing patches: the final
 stage extracted before it wrote the database and the DEF, and
 ``extract_parasitics`` drops patches (sign-off's note: "no wire has a patch").
 The final stage now writes first; run again from the same routed database
-into a scratch folder, its DEF holds 100,751 RECT entries against 307.
+into a scratch folder, its DEF holds 100,751 RECT entries against 307, and
+``signoff run ... --only routing,lvs`` on that database and GDS passes both:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 160 s
+   PASS  routing      6 of 6 items passed, 867 s
+   figures: wire_length_um=2.4584e+05
 
 The setup miss is the elastic buffer's read pointer into the framer's queue
 (already the worst path at global route, a fan-out of 64 rows). The func
