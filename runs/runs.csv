@@ -19,3 +19,4 @@ lane_final_from_droute,brc_lane,6_final,-57.09,-158.3,-13.58,,,61877,8900.4,sign
 lane_signoff_first,brc_lane,signoff,-57.09,,-13.58,,,61877,8900.4,signoff_first_pass.rst
 top_route_cts_views,brc,5_2_droute,,,,,9,,,top_route.rst
 top_final_cts_views,brc,6_final,-34.96,-344.9,3.38,,9,7918,63754.8,top_route.rst
+top_signoff_first,brc,signoff,-7.51,,-10.22,,,7918,63754.8,signoff_first_pass.rst

@@ -1,4 +1,11 @@
 name,figure,value
+brc,cell_area_um2,899.499
+brc,core_area_um2,92732
+brc,die_area_um2,95255.9
+brc,hold_slack_ns,-0.010215
+brc,period_ns,0.941
+brc,setup_slack_ns,-0.007514
+brc,synth_cells,5065
 brc_lane,cell_area_um2,8900.38
 brc_lane,core_area_um2,14066.3
 brc_lane,die_area_um2,14584.7

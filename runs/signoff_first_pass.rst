@@ -122,6 +122,27 @@ routing         fail     5 of 17: 9 M4 spacing faults at stacked SRAMs; minimum
                          area and corner spacing from the missing patches
 =============== ======== ==========================================================
 
+.. code-block:: text
+
+   FAIL  drc          3 of 14 items passed, 3136 s
+           fail rule/M3.S.6: 1648, rule/M4.S.1: 362, rule/M4.AUX.3: 264, rule/M2.S.6: 182,
+                rule/M6.AUX.3: 35, rule/M6.S.1: 34, rule/M4.S.2: 2, rule/M2.S.2: 1 and more
+   FAIL  levels       0 of 1 items passed: brc_lane: no run of its own has judged this GDS
+   PASS  goals        1 of 1 items passed
+   ERROR record       0 of 1 items passed: runs/signoff.csv has no row for brc
+   figures: bench_capacity_gsps=3.7194 synth_cells=5065 die_area_um2=95256 core_area_um2=92732
+            wire_length_um=2.1819e+05 power_mw=106.05 setup_slack_ns=-0.007514 hold_slack_ns=-0.010215
+   SIGNOFF FAIL brc (not signed off): 19 passed; failed: macros, routing, ir, drc, lvs, slack,
+            clocks, electrical, constrained, levels, record
+
+Mutants at the top passed 2 of 2 and left four survivors, each a weakness of
+the bench: ``timer_bank[1]`` stuck at 1 (``block_buffers.sv`` line 54),
+``back_active`` stuck at 1 and ``back_tail != 0`` stuck at 1 in
+``lane_control.sv`` (lines 166 and 158), and ``out_index`` bit 1 inverted in
+``ifft.sv`` line 225. ``scripts/targets
+--only ir`` sums both levels' drop: VDD 11.52% (lane 0.364%, top 11.2%), VSS
+12.72% (lane 0.379%, top 12.3%), against 2.5%.
+
 The shorts follow from building the top on the lane's clock-tree abstract:
 its obstructions follow the lane's shapes at that stage, so the top's router
 used room in the 2 um pin bands where the routed lane now has wires. The top

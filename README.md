@@ -60,7 +60,7 @@ view, and top figures from the lane's clock-tree views are estimates.
 | per-lane capture | within 30 ps of the band median, window met | spread at most 26.4 ps (band 1, SS); windows met at SS and FF | `scripts/targets` |
 | scan shift through every chain | every chain | 10 of 10 on the final netlists | `scripts/scan_shift_check` |
 | no control output unknown after reset | none | none in 541 cycles | `scripts/reset_x_check` |
-| static IR drop | 1.0% lane, 1.5% top; 2.5% summed | lane passes; top 11.2% VDD, 12.3% VSS; sum not measured | `signoff run` ir |
+| static IR drop | 1.0% lane, 1.5% top; 2.5% summed | lane passes (0.364%, 0.379%); top 11.2% VDD, 12.3% VSS; sum 11.52%, 12.72% | `signoff run` ir, `scripts/targets` |
 | routing, DRC, LVS | clean | fail at both levels (missing patches; top shorts) | `signoff run` |
 
 ## Status
