@@ -151,3 +151,24 @@ and the repair another (``5_route``, ``flow/common/eco.tcl``), so that a
 failed repair no longer costs the route. The saved database is the one that
 the split route stage gives (the same commands up to the save), and its stamp
 was rewritten for the split stage rather than routing the lane again.
+
+Repair stage, second attempt
+----------------------------
+
+The split repair stage (``flow/common/eco.tcl``, the committed content) was
+started on the routed database with the stage's own command on 10 threads,
+its stamp written for that content. Hold repair again mended the 306
+endpoints, and the incremental global route with ``-allow_congestion``
+passed (GRT-0115, a warning now), 605 nets to reroute. The detailed route
+then assigned tracks to every net and worked the whole lane again:
+
+.. code-block:: text
+
+   [INFO DRT-0184] Done with 264840 vertical wires in 4 frboxes and 190596 horizontal wires in 5 frboxes.
+       Completing 30% with 523227 violations.
+       elapsed time = 00:10:35
+
+That is a full routing of about three and a half hours, so the run was
+stopped and the final stage took the routed database as it is
+(``FINAL_FROM=5_2_droute``). A repair that reroutes only the nets it touched
+(their wires destroyed, the others' kept as they are) is still to be written.
