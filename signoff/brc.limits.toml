@@ -85,3 +85,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_capacity_gsps"
 min = 3.718
+
+# die outline fixed at RTL freeze, 533.736 x 178.470 um
+[[goal]]
+figure = "die_area_um2"
+max = 95300

@@ -33,3 +33,8 @@ uncertainty_ns = [0.008, 0.030]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# lane outline fixed at RTL freeze, 112.536 x 129.600 um
+[[goal]]
+figure = "die_area_um2"
+max = 14600
