@@ -35,3 +35,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # asynchronous resets enter reset synchronizers, so only their skew to the release is bounded
 set_max_delay 941 -ignore_clock_latency -from $async_ports
 set_false_path -hold -from $async_ports
+
+# The synchronizers' first stages are plain flops outside every chain. What
+# they capture in shift reaches scan flops only at their D inputs, which
+# scan_en deselects for the whole shift, so their hold between the fclk and
+# core_clk trees is not judged in this mode (scripts/sync_cone_check).
+set_false_path -hold -to [get_cells *meta*_sync_reg]

@@ -23,8 +23,9 @@ module elastic_buffer (
   logic [6:0] write_gray_seen;
   logic [6:0] write_pointer_seen;
 
-  logic [6:0] read_pointer;
-  logic [6:0] read_gray;
+  logic [6:0]  read_pointer;
+  logic [63:0] read_select;
+  logic [6:0]  read_gray;
   logic [6:0] read_gray_sync;
 
   logic       full;
@@ -99,8 +100,16 @@ module elastic_buffer (
   // read side
   assign read_count = write_pointer_seen - read_pointer;
   assign read_empty = write_pointer_seen == read_pointer;
-  assign read_word  = memory[read_pointer[5:0]];
   assign read_next  = read_pointer + 7'd1;
+
+  // The row is chosen by a one-hot register kept beside the read pointer, so
+  // that no pointer bit fans out to every row of the word multiplexer.
+  always_comb begin
+    read_word = '0;
+    for (int row = 0; row < 64; row++) begin
+      read_word |= memory[row] & {42{read_select[row]}};
+    end
+  end
 
   // a flush moves the read pointer by more than one Gray step, so the write
   // side can sample a wrong value for one cycle; at worst one word written
@@ -108,13 +117,23 @@ module elastic_buffer (
   always_ff @(posedge read_clk) begin
     if (!read_rst_n) begin
       read_pointer <= '0;
+      read_select  <= 64'd1;
       read_gray    <= '0;
     end else if (flush) begin
       read_pointer <= write_pointer_seen;
+      read_select  <= 64'd1 << write_pointer_seen[5:0];
       read_gray    <= write_gray_seen;
     end else if (pop && !read_empty) begin
       read_pointer <= read_next;
+      read_select  <= 64'd1 << read_next[5:0];
       read_gray    <= read_next ^ (read_next >> 1);
+    end
+  end
+
+  // the select register is the decoded read pointer at every edge out of reset
+  always_ff @(posedge read_clk) begin
+    if (read_rst_n) begin
+      assert ($time == 0 || read_select == 64'd1 << read_pointer[5:0]);
     end
   end
 

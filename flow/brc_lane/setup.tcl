@@ -12,6 +12,7 @@ set supply_pin_layer M6
 set clock_wire_layer M5
 
 # placement and repair
-set place_density 0.66
+# the placer's target density is the floorplan's utilization and this margin
+set place_density_margin 0.03
 set hold_margin 10
 set setup_margin 0

@@ -17,7 +17,7 @@ tapcell -distance 25 \
 source flow/common/pdn.tcl
 
 # rough placement to order the free pins and the scan chains by location
-global_placement -skip_io -density $place_density
+global_placement -skip_io -density [placement_density]
 place_pins {*}$pin_args
 stitch_chains
 

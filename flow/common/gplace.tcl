@@ -5,7 +5,7 @@ set_dont_use $dont_use
 
 buffer_ports
 
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density [placement_density]
 estimate_parasitics -placement
 
 report_stage_timing 3_1_gplace

@@ -67,3 +67,29 @@ proc report_stage_timing {stage} {
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file
   report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
 }
+
+# standard cells and taps over the core area, fill and decap left out
+proc core_utilization {} {
+  set block [ord::get_db_block]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set core [$block getCoreArea]
+  return [expr {$area / ([$core dx] * double([$core dy]))}]
+}
+
+# The placement density follows the floorplan where a margin is given, so
+# that the cells spread over the whole core rather than piling up in its middle.
+proc placement_density {} {
+  if {[info exists ::place_density_margin]} {
+    set density [expr {[core_utilization] + $::place_density_margin}]
+    puts [format "placement density %.3f" $density]
+    return $density
+  }
+  return $::place_density
+}

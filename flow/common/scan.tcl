@@ -42,25 +42,29 @@ proc scan_replace {} {
   puts "scan: $replaced flops replaced"
 }
 
-# clock root of a flop: the clock mux that feeds it, through clock gates
-proc clock_root {inst} {
+# clock root of a flop and the clock gate nearest to it, if any
+proc clock_branch {inst} {
   set net [[$inst findITerm CLK] getNet]
+  set gate ""
   while 1 {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return ""
+      return [list "" $gate]
     }
     set source [$driver getInst]
     if {![string match ICG* [[$source getMaster] getName]]} {
-      return [$source getName]
+      return [list [$source getName] $gate]
+    }
+    if {$gate eq ""} {
+      set gate [$source getName]
     }
     set net [[$source findITerm CLK] getNet]
   }
 }
 
-# Where a chain passes from one clock tree to another, a latch that is open
+# Where a chain passes from one clock branch to another, a latch that is open
 # while the launching clock is low holds the data for half a shift cycle, so
-# the difference in insertion delay between the trees cannot break hold.
+# the difference in insertion delay between the branches cannot break hold.
 proc lockup_latch {name data clock next} {
   set block [ord::get_db_block]
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster [kit_cell DLLx1 [lindex $::flavours 0]]] $name]
@@ -88,7 +92,12 @@ proc serpentine {flops strip} {
   return $ordered
 }
 
-# two chains split west and east, each in one serpentine per clock root, falling-edge flops leading
+# Two chains, split west and east. Each runs one serpentine per clock branch
+# (clock root and clock gate), rising-edge flops at both ends and the
+# falling-edge flops together after the first branch: a falling-edge flop at
+# either end would leave half a shift cycle to the scan port. Between the
+# edges the half cycle itself keeps hold, so only a change of branch on one
+# edge takes a lockup latch.
 proc stitch_chains {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -104,38 +113,56 @@ proc stitch_chains {} {
   set groups {}
   foreach inst $flops {
     set chain [expr {[lindex [$inst getLocation] 0] < $middle ? 0 : 1}]
-    set falling [string match SDFL* [[$inst getMaster] getName]]
-    dict lappend groups [list $chain [expr {1 - $falling}] [clock_root $inst]] $inst
-  }
-
-  set chains {0 {} 1 {}}
-  foreach key [lsort [dict keys $groups]] {
-    dict lappend chains [lindex $key 0] {*}[serpentine [dict get $groups $key] $strip]
+    set edge [expr {[string match SDFL* [[$inst getMaster] getName]] ? "fall" : "rise"}]
+    dict lappend groups [list $chain $edge {*}[clock_branch $inst]] $inst
   }
 
   set test_mode [net_of_port test_mode]
   foreach chain {0 1} {
+    set rising {}
+    set falling {}
+    foreach key [lsort [dict keys $groups]] {
+      if {[lindex $key 0] != $chain} {
+        continue
+      }
+      if {[lindex $key 1] eq "rise"} {
+        lappend rising $key
+      } else {
+        lappend falling $key
+      }
+    }
+    if {[llength $rising] == 0} {
+      error "scan: chain $chain has no rising-edge flop to start and end on"
+    }
+    if {[llength $falling] > 0 && [llength $rising] < 2} {
+      error "scan: chain $chain needs two rising-edge branches around its falling-edge flops"
+    }
+    set order [concat [lrange $rising 0 0] $falling [lrange $rising 1 end]]
+
     set previous [net_of_port scan_in\[$chain\]]
-    set previous_root ""
+    set previous_key ""
     set previous_clock NULL
     set latches 0
-    foreach inst [dict get $chains $chain] {
-      set root [clock_root $inst]
-      if {$previous_clock ne "NULL" && $root ne $previous_root} {
-        set previous [lockup_latch scan_lockup_${chain}_$latches $previous $previous_clock $inst]
-        incr latches
+    set length 0
+    foreach key $order {
+      foreach inst [serpentine [dict get $groups $key] $strip] {
+        if {$previous_clock ne "NULL" && $key ne $previous_key && [lindex $key 1] eq [lindex $previous_key 1]} {
+          set previous [lockup_latch scan_lockup_${chain}_$latches $previous $previous_clock $inst]
+          incr latches
+        }
+        set shift_in [$inst findITerm SI]
+        if {[$shift_in getNet] ne "NULL"} {
+          $shift_in disconnect
+        }
+        $shift_in connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        set previous_key $key
+        set previous_clock [[$inst findITerm CLK] getNet]
+        incr length
       }
-      set shift_in [$inst findITerm SI]
-      if {[$shift_in getNet] ne "NULL"} {
-        $shift_in disconnect
-      }
-      $shift_in connect $previous
-      set previous [[$inst findITerm QN] getNet]
-      set previous_root $root
-      set previous_clock [[$inst findITerm CLK] getNet]
     }
 
-    # scan output held low outside test mode
+    # scan output held low outside test mode, through a port buffer
     set port [$block findBTerm scan_out\[$chain\]]
     set gate [$block findInst scan_out_gate_$chain]
     if {$gate eq "NULL"} {
@@ -143,9 +170,13 @@ proc stitch_chains {} {
       $port disconnect
       set output [odb::dbNet_create $block scan_out_$chain]
       $port connect $output
+      set gated [odb::dbNet_create $block scan_out_gated_$chain]
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] scan_out_buffer_$chain]
+      [$buffer findITerm A] connect $gated
+      [$buffer findITerm Y] connect $output
       set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] scan_out_gate_$chain]
       [$gate findITerm A] connect $test_mode
-      [$gate findITerm Y] connect $output
+      [$gate findITerm Y] connect $gated
       remove_dead_driver $old
     }
     set last [$gate findITerm B]
@@ -153,7 +184,7 @@ proc stitch_chains {} {
       $last disconnect
     }
     $last connect $previous
-    puts "scan: chain $chain has [llength [dict get $chains $chain]] flops"
+    puts "scan: chain $chain has $length flops in [llength $order] branches, $latches lockup latches"
   }
 }
 
