@@ -43,3 +43,13 @@ set_input_delay {*}$outside -min 0 [get_ports {core_clk fclk0 fclk1 fclk2 fclk3}
 # asynchronous resets enter reset synchronizers, so only their skew to the release is bounded
 set_max_delay 941 -ignore_clock_latency -from $async_ports
 set_false_path -hold -from $async_ports
+
+# The lanes' synchronizers are visible only with the lanes linked flat
+# (scripts/flat_timing). Their first stages are plain flops outside every
+# chain, and what they capture in shift reaches scan flops only at their D
+# inputs, which scan_en deselects for the whole shift, so their hold between
+# the fclk and core_clk trees is not judged in this mode, as in the lane's own
+# constraints (scripts/sync_cone_check on the lane's netlist).
+if {[get_property [get_cells u_lane0] is_hierarchical]} {
+  set_false_path -hold -to [get_cells u_lane*/*meta*_sync_reg]
+}

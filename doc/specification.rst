@@ -402,12 +402,106 @@ write side out of reset         2 flops        a level, into core_clk
 core_rst_n, adcN_rst_n          reset sync     asynchronous assertion
 =============================== ============== =====================================
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception in the constraints carries its reason beside it. A false path
+inside one clock also needs a proof.
+
+===================== ============== ============================================ ============================
+exception             applies to     reason                                       proof
+===================== ============== ============================================ ============================
+ADC same-edge setup   func, both     a sample launched on one fclk edge is        none yet (inside fclk)
+                      levels         captured on the opposite edge, so setup
+                                     from an edge to the same edge through the
+                                     ADC ports is cut
+reset inputs          both modes,    max delay 941 ps and no hold, because the    not needed (unclocked ports)
+                      both levels    resets enter reset synchronizers and only
+                                     their skew to the release is bounded
+scan inputs           func, both     max delay 941 ps and no hold, because        not needed (unclocked ports)
+                      levels         scan_en is 0 and the scan inputs reach no
+                                     flop's state
+fclk and core_clk     func, lane     max delay 941 ps and no hold, because Gray   not needed (between clocks)
+                      and flat top   pointers and the words they qualify pass
+                                     two-flop synchronizers
+first stages          shift, lane    no hold to ``*meta*_sync_reg``, because      ``scripts/sync_cone_check``
+                      and flat top   these plain flops are outside every chain
+                                     and what they capture reaches scan flops
+                                     only at D, which scan_en deselects
+===================== ============== ============================================ ============================
+
+In shift mode scan_clk drives both the fclk and the core_clk trees, so a
+synchronizer's first stage is timed for hold against a launch on the other
+tree. That hold is not judged in this mode. The top's shift constraints name
+the same flops in every lane (``u_lane*/*meta*_sync_reg``), and only while the
+lanes are linked flat (``scripts/flat_timing``), because elsewhere the top
+sees each lane through its timing view. The top's own reset synchronizer
+(``u_reset_sync``) keeps its hold check.
+
+``scripts/sync_cone_check`` reads the lane's flat netlist with the pin
+directions and functions of the kit's Liberty files. From every
+``*meta*_sync_reg`` flop it follows the fan-out and judges every pin that the
+fan-out reaches:
+
+================================== ============================================
+pin reached                        judgement
+================================== ============================================
+input of a combinational cell      followed to the cell's outputs
+any input of a flop without scan   followed to its outputs, except its clock
+D of a scan flop                   end, if its SE comes from scan_en through
+                                   buffers and its Liberty next state with SE
+                                   at 1 follows SI alone
+enable of a clock gate             end, if the gate's test pin comes from
+                                   scan_en through buffers
+SI, SE or clock of a scan flop     fault
+clock of any flop or clock gate    fault
+any pin of a latch                 fault
+output port (scan_out included)    fault
+================================== ============================================
+
+A first stage must itself be a flop without scan pins. A cell that is in no
+Liberty file read (other than unconnected tap, fill and decap cells), a cell
+of unknown behaviour, an unparsed line and a netlist without a first stage
+fail the check. On the lane's final netlist of the first pass (run
+``lane_final_from_droute``) it found 17 first stages, whose fan-out passes 18
+flops without scan and ends at the D input of 316 scan flops and at the
+enables of 64 clock gates, with no fault.
+
 Lane boundary
 -------------
 
 Every lane port is registered on the lane side, except the ADC group, which goes
 straight to the capture flops, and the asynchronous resets, which go to reset
 synchronizers. Ports are listed in ``doc/interface.rst``.
+
+Lane utilization
+----------------
+
+The lane utilization is the area of the lane's standard cells and well taps
+over its core area, the bounding box of its rows (110.376 x 127.440 um,
+14,066.3 um2). Macros and the fill and decap cells (masters ``FILLER*`` and
+``DECAP*``) are left out. It is judged on the final database and must be at
+most 58%. The flow computes it in ``core_utilization``
+(``flow/common/report.tcl``), as do ``scripts/targets`` on the final database
+and ``scripts/check_floorplan.py`` on the placed lane.
+
+The stages after placement add cells, so the placed lane is held to the final
+limit less the growth from placement to the final stage in the lane's runs:
+
+============== ============================= =========== ===================================
+stage          run                           utilization growth (points)
+============== ============================= =========== ===================================
+placement      ``lane_place_chains_removed`` 59.1%
+clock tree     ``lane_cts_scan_hold``        63.3%       4.2, of which 3.2 are hold buffers
+                                                         on the scan links
+global route   ``lane_grt_layer_adjust``     63.7%       0.4
+final          ``lane_final_from_droute``    63.7%       0
+============== ============================= =========== ===================================
+
+The placed lane must therefore be at most 58.0 - (63.7 - 59.1) = 53.4%. The
+final stage of that run was taken from the routed database without the repair
+stage after routing, so the hold buffers of that repair are not in the growth.
+The bound is derived again from the first run that includes it.
 
 Accuracy
 --------

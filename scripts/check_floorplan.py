@@ -7,8 +7,12 @@ import sys
 from collections import deque
 from pathlib import Path
 
-LANE_UTILIZATION = 58.0
-UTILIZATION_TOLERANCE = 5.0
+# The lane utilization is judged at the final stage. The placed lane is held to
+# that limit less the growth from placement to the final stage in the lane's
+# runs (59.1% placed, 63.7% final).
+LANE_UTILIZATION_MAX = 58.0
+PLACEMENT_GROWTH = 4.6
+UNCOUNTED_CELL = re.compile(r"(FILLER|DECAP)")
 CHANNEL_MAX = 12.0
 ESCAPE_MIN = 7.0
 CORE_CLK_OFFSET_MAX = 2.0
@@ -198,8 +202,8 @@ def read_def(path, vias):
             words = tokens[index:end]
             x, y = float(words[3]), float(words[4])
             count_x, count_y = int(words[7]), int(words[9])
-            step_x = float(words[11])
-            design.rows.append((words[2], x, y, count_x, count_y, step_x))
+            step_x, step_y = float(words[11]), float(words[12])
+            design.rows.append((words[2], x, y, count_x, count_y, step_x, step_y))
             index = end + 1
         elif token in ("COMPONENTS", "PINS", "BLOCKAGES", "VIAS", "SPECIALNETS", "NETS"):
             section = token
@@ -549,25 +553,39 @@ def check_pins(results, design, boxes):
                      f"{offset:.3f} um from the middle of the north edge")
 
 
+def core_area(design, library):
+    """The bounding box of the rows in um2, which is the core that openroad reads from a DEF."""
+    boxes = []
+    for site, x, y, count_x, count_y, step_x, step_y in design.rows:
+        if site not in library.sites:
+            raise ReadError(f"{design.path}: no LEF for site {site}")
+        width, height = (size * design.units for size in library.sites[site])
+        boxes.append((x, y, x + (count_x - 1) * step_x + width, y + (count_y - 1) * step_y + height))
+    if not boxes:
+        return 0.0
+    x1 = min(box[0] for box in boxes)
+    y1 = min(box[1] for box in boxes)
+    x2 = max(box[2] for box in boxes)
+    y2 = max(box[3] for box in boxes)
+    return um(design, x2 - x1) * um(design, y2 - y1)
+
+
 def check_utilization(results, lane, library):
     cells = 0.0
     for entry in lane.components.values():
         macro = library.macros[entry["master"]]
-        if macro.cls.startswith("CORE") and "SPACER" not in macro.cls:
-            cells += macro.width * macro.height
-    area = 0.0
-    for site, _, _, count_x, count_y, _ in lane.rows:
-        if site not in library.sites:
-            raise ReadError(f"{lane.path}: no LEF for site {site}")
-        width, height = library.sites[site]
-        area += count_x * count_y * width * height
+        if macro.cls.startswith("BLOCK") or UNCOUNTED_CELL.match(macro.name):
+            continue
+        cells += macro.width * macro.height
+    area = core_area(lane, library)
     if area <= 0:
         results.item(False, "lane utilization", "no rows in the lane DEF")
         return
     utilization = 100 * cells / area
-    results.item(abs(utilization - LANE_UTILIZATION) <= UTILIZATION_TOLERANCE, "lane utilization",
-                 f"{utilization:.1f}% of {area:.0f} um2 of rows, cells and taps "
-                 f"(target {LANE_UTILIZATION:g} +/- {UTILIZATION_TOLERANCE:g})")
+    limit = LANE_UTILIZATION_MAX - PLACEMENT_GROWTH
+    results.item(utilization <= limit, "lane utilization",
+                 f"{utilization:.1f}% of {area:.1f} um2 of core, cells and taps without fill and decap "
+                 f"(at most {limit:.1f}% placed, for {LANE_UTILIZATION_MAX:g}% final)")
 
 
 def max_signal_layer(path):

@@ -36,6 +36,17 @@ def test_bad_layout_fails_every_planted_fault():
     }, result.stdout
 
 
+def test_placed_utilization_held_below_final_limit():
+    # the good lane holds fill and decap that would put it at 67.1% if they were counted
+    result, failed = run_check("good")
+    assert "PASS lane utilization: 50.0%" in result.stdout
+    # 58% placed leaves no room for the growth to the final stage
+    result, failed = run_check("bad")
+    assert "lane utilization" in failed
+    assert "FAIL lane utilization: 58.0%" in result.stdout
+    assert "at most 53.4% placed" in result.stdout
+
+
 def test_unstitched_chains_waived_only_on_request():
     result, failed = run_check("bad", "--before-stitch")
     assert "lane scan chains" not in failed

@@ -19,14 +19,14 @@ LIBERTY = [KIT / "lib" / "NLDM" / "asap7sc7p5t_INVBUF_RVT_{corner}_nldm_220122.l
 
 
 def run_targets(tmp_path, only, top_db=CASES / "top.def", top_report=CASES / "ir_top.json",
-                top="brc", top_spef=None, *extra):
+                top="brc", top_spef=None, *extra, lane_db=CASES / "lane.def"):
     command = [sys.executable, str(ROOT / "scripts" / "targets"), "--only", only,
-               "--lane-db", str(CASES / "lane.def"), "--top-db", str(top_db),
+               "--lane-db", str(lane_db), "--top-db", str(top_db),
                "--lane-report", str(CASES / "ir_lane.json"), "--top-report", str(top_report),
                "--lane-netlist", str(FLAT / "brc_lane.v"), "--top-netlist", str(FLAT / f"{top}.v"),
                "--lane-spef", str(FLAT / "brc_lane.spef"), "--top-spef", str(top_spef or FLAT / f"{top}.spef"),
                "--constraints", str(FLAT), "--out", str(tmp_path / "out"), "--time-limit", "120", *extra]
-    for path in LEFS:
+    for path in LEFS + [CASES / "endcap.lef"]:
         command += ["--lef", str(path)]
     for path in LIBERTY:
         command += ["--liberty", str(path)]
@@ -49,12 +49,26 @@ def needs_kit():
 
 
 def test_clean_layout_and_reports_pass(tmp_path):
+    # the lane's utilization passes only because its fill and decap are left out (58.75% with them)
     result = run_targets(tmp_path, "utilization,channels,slvt,ir")
     assert result.returncode == 0, result.stdout + result.stderr
     found = results(result.stdout)
     assert found["channel lane 0 to 1"] == "pass"
     assert found["ir drop VDD"] == "pass"
     assert set(found.values()) == {"pass"}
+
+
+def test_lane_over_utilization_limit_misses(tmp_path):
+    result = run_targets(tmp_path, "utilization", lane_db=CASES / "lane_full.def")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert results(result.stdout)["lane utilization"] == "miss"
+    assert "62.5%" in result.stdout
+
+
+def test_lane_with_unknown_cell_class_cannot_measure(tmp_path):
+    result = run_targets(tmp_path, "utilization", lane_db=CASES / "lane_endcap.def")
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert results(result.stdout)["lane utilization"] == "can't measure"
 
 
 def test_wide_channel_misses(tmp_path):

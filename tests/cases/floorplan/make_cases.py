@@ -10,6 +10,8 @@ CELLS = {
     "SDFHx1_ASAP7_75t_R": (1188, {"D": "INPUT", "SI": "INPUT", "SE": "INPUT", "CLK": "INPUT", "QN": "OUTPUT"}),
     "AND2x2_ASAP7_75t_R": (324, {"A": "INPUT", "B": "INPUT", "Y": "OUTPUT"}),
     "TAPCELL_ASAP7_75t_R": (108, {}),
+    "DECAPx10_ASAP7_75t_R": (1188, {}),
+    "FILLERxp5_ASAP7_75t_R": (54, {}),
 }
 LANE = (84024, 99090)
 BUFFER = (14630, 6000)
@@ -36,7 +38,11 @@ def write_lefs():
 
     cells = [HEADER, "VERSION 5.8 ;\n"]
     for name, (width, pins) in CELLS.items():
-        kind = "CORE WELLTAP" if name.startswith("TAP") else "CORE"
+        kind = "CORE"
+        if name.startswith("TAP"):
+            kind = "CORE WELLTAP"
+        elif name.startswith(("DECAP", "FILLER")):
+            kind = "CORE SPACER"
         cells.append(f"MACRO {name}\n  CLASS {kind} ;\n  SIZE {um(width)} BY {um(SITE[1])} ;\n")
         for pin, direction in pins.items():
             cells.append(f"  PIN {pin}\n    DIRECTION {direction} ;\n    PORT\n      LAYER M1 ;\n"
@@ -52,7 +58,7 @@ def write_lefs():
     cells.append(f"MACRO brc_lane\n  CLASS BLOCK ;\n  SIZE {um(LANE[0])} BY {um(LANE[1])} ;\n")
     for pin, direction in lane_pins.items():
         cells.append(f"  PIN {pin}\n    DIRECTION {direction} ;\n    PORT\n      LAYER M5 ;\n"
-                     "        RECT 40 98.8 40.024 99.09 ;\n    END\n  END {pin}\n")
+                     f"        RECT 40 98.8 40.024 99.09 ;\n    END\n  END {pin}\n")
     cells.append("  OBS\n" + "".join(f"    LAYER M{number} ;\n      RECT 0 0 {um(LANE[0])} {um(LANE[1])} ;\n"
                                      for number in range(1, 7)) + "  END\nEND brc_lane\nEND LIBRARY\n")
     (HERE / "cells.lef").write_text("".join(cells))
@@ -153,8 +159,11 @@ def lane_def(bad):
         nets.append(f"    - q_{chain} ( flop_{chain} QN ) ( scan_out_gate_{chain} B ) ;\n")
         nets.append(f"    - scan_out[{chain}] ( scan_out_gate_{chain} Y ) ( PIN scan_out[{chain}] ) ;\n")
     area = sum(CELLS[entry.split()[2]][0] for entry in components) * SITE[1]
-    utilization = 0.40 if bad else 0.58
+    utilization = 0.58 if bad else 0.50
     sites = round(area / utilization / (SITE[0] * SITE[1]))
+    # fill and decap would put the good lane over the limit if they were counted
+    components.append(component("decap_0", "DECAPx10_ASAP7_75t_R", 50000, 1080))
+    components += [component(f"fill_{index}", "FILLERxp5_ASAP7_75t_R", 52000 + 54 * index, 1080) for index in range(4)]
     pins = [pin(f"scan_in[{chain}]", "INPUT", 30000 + 1000 * chain, 98840) for chain in range(2)]
     pins += [pin(f"scan_out[{chain}]", "OUTPUT", 50000 + 1000 * chain, 98840) for chain in range(2)]
     return "".join([
