@@ -115,3 +115,4 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 -include flow/brc.mk
+-include flow/handoff.mk

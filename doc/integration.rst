@@ -1,6 +1,15 @@
 baldock-brc integration
 =======================
 
+``brc`` is hardened as one block of 533.736 x 178.470 um and is placed on the
+oscilloscope ASIC once for each input channel. It contains its four band
+lanes, each a placed copy of the hardened ``brc_lane``, and its 18 SRAMs. The
+chip supplies core_clk from its PLL, the forwarded ADC links of the channel's
+four bands on the south edge, and the command stream, the acquisition outputs
+and the test ports on the north edge. The design is not signed off: every miss
+of the first pass stands in ``signoff/pending``, and each figure below names
+the run that gave it (``runs/signoff_first_pass.rst`` unless stated).
+
 Floorplan
 ---------
 
@@ -124,8 +133,11 @@ core_rst_n, scan_clk, scan_en    north  over the spine, east of core_clk
 test_mode, status                north  over the spine, east of core_clk
 ================================ ====== ==================================================
 
+Every port of ``rtl/brc.sv`` has one pin, 255 in all: 92 on the south edge
+and 163 on the north edge. Their positions are listed in `Pin order`_.
+
 Power grid
-~~~~~~~~~~
+----------
 
 The lanes bring VDD and VSS out on M6 straps, which the top's M7 straps cross.
 The top's own rows are fed by the M1 and M2 rails and the M5 and M6 straps,
@@ -160,17 +172,105 @@ VDD   16.868 + 50 i, i = 0 to 10                             14.235 + 50 j, j = 
 VSS   41.868 + 50 i, i = 0 to 9                              14.235 + 50 j, j = 0 to 3
 ===== ====================================================== ==========================
 
-Scan chains
-~~~~~~~~~~~
+IR drop
+~~~~~~~
 
-Top chain ``k`` enters lane ``k / 2`` at its chain ``k mod 2`` and leaves the
-lane's scan output into an eighth of the top's scan flops, which are split west
-to east after a rough placement in the floorplan stage and ordered in rows 5.4
-um high. A lockup latch (DLLx1, clocked by the net at the lane's core_clk
-pin) stands between the lane's scan output and the first top flop, because
-the two ends sit on different clock trees. The last flop drives
-``scan_out[k]`` through an AND gate with ``test_mode``. The synchronizer flops
-stay plain flops and end no chain.
+The static IR check of the sign-off command feeds each rail at the bump points
+above as ideal supplies (176 for VDD, 160 for VSS), and the lane at its 24 M6
+pin shapes of each rail. The current is the power of the final netlist with
+its parasitics on the workload run of the testbench (``test=workload``,
+functional mode, TT): 31.2 mW for the lane and 106 mW for the top, 100.1 mW of
+it in the macros. The kit's SRAM views give no power that the check can use,
+so each fakeram7_64x28 counts 2 mW and each fakeram7_64x256 7 mW (46 mW for
+the 18, ``power.macro_mw`` in ``signoff/brc.toml``), and each lane counts what
+its Liberty view states. The power and the drops are therefore estimates. The
+limit of 2.5% of the supply on each rail is shared between the levels, 1.0%
+for the lane and 1.5% for the top, because their drops add.
+
+===== ======= ======= ======= ==================================
+rail  lane    top     sum     worst place in the top
+===== ======= ======= ======= ==================================
+VDD   0.364%  11.2%   11.52%  band 0's buffers (92.432, 4.224)
+VSS   0.379%  12.3%   12.72%  band 1's buffers (211.895, 3.840)
+===== ======= ======= ======= ==================================
+
+The top's drop is about eight times its limit, worst at the band buffer
+SRAMs along the south edge (positions in um), and its cause is not yet known. ``scripts/targets
+--only ir`` gives the sums from both sign-off reports.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+========= ======== ============================== ==============================
+clock     period   source                         pin
+========= ======== ============================== ==============================
+core_clk  941 ps   chip PLL (1.0625 GHz)          north, middle of the edge
+fclkN     2,666 ps band N's ADC pair, forwarded   south, among band N's ADC pins
+scan_clk  10 ns    tester                         north, over the spine
+========= ======== ============================== ==============================
+
+The ports on core_clk are timed from the mean arrival of core_clk at the
+top's registers (see `Port budgets`_), so the chip's registers at the other
+end of ``cmd_*``, ``status`` and ``acqN_*`` must be clocked at that time. The
+sign-off run of the top gives the mean arrival as 521.6 ps after the pin at SS,
+384.8 ps at TT and 307.4 ps at FF. Inside the block, core_clk must reach every
+register within 595 ps of the pin, with at most 100 ps of skew over the chip
+and 80 ps in a lane. ``scripts/targets`` on the flat chip measured 601.6 ps at
+SS (a top register, ``bfly_data[113]_reg``) and 368.7 ps at FF, and a skew of
+98.1 ps at SS. These figures rest on a top built on the lane's clock-tree
+views and are estimates.
+
+Each fclkN belongs to band N alone. It comes from the same ADC pair as the
+band's samples, which are centre-aligned on both edges and valid from 450 ps
+before to 450 ps after each edge at the pin, so a band's fclk and data must be
+routed on the chip as one matched group. The fclk clocks are asynchronous to
+core_clk and to each other. Inside the block, fclkN must reach the band's 42
+capture flops within 200 ps with at most 25 ps of skew. ``scripts/targets``
+measured 168.3 to 195.2 ps and 12.6 to 18.5 ps (SS and FF, estimates). A band
+whose fclk stops is declared down after 160 core_clk cycles without a word and
+rejoins when words arrive again.
+
+scan_clk is used in shift mode only. In functional mode every clock mux
+deselects it, and in shift mode every clock mux selects it in place of
+core_clk and the fclk clocks, which the scan shift simulation holds low.
+
+======= ========= ======= ================================================
+mode    test_mode scan_en clocks in use
+======= ========= ======= ================================================
+func    0         0       core_clk, fclk0 to fclk3
+shift   1         1       scan_clk at every clock root of both levels
+======= ========= ======= ================================================
+
+``test_mode`` and ``scan_en`` are static in each mode, and the constraints
+hold them at these values. ``scan_out`` stays low while ``test_mode`` is 0.
+
+Resets
+~~~~~~
+
+Both reset inputs are active low and may be asserted at any time, without a
+clock. The constraints bound only their skew to the release: 941 ps from the
+pin to the synchronizers, with the clock latency ignored and no hold check.
+
+``core_rst_n`` resets the whole recombiner. It is released through the top's
+two-flop synchronizer on core_clk and enters every lane's fclk reset
+synchronizer as well, so both sides of every elastic buffer are reset together.
+core_clk must run for the release to take effect, and a band's write side
+leaves reset only with its fclk running. No packet is accepted while the
+reset is asserted. ``cmd_ready`` is high from the second core_clk cycle after
+``core_rst_n`` rises, and a word offered then is accepted.
+
+``adcN_rst_n`` resets band N's link: the receiver and the write side of its
+elastic buffer through the lane's own fclk reset synchronizer, and, after
+synchronization into core_clk, its read side and framer. The other bands go
+on. A block of band N that has entered the FFT completes with zeros and reads
+as zero, and the band rejoins at a marker after the release, which needs fclkN
+to run.
+
+The chip must therefore hold ``core_rst_n`` low until core_clk runs, and
+release each ``adcN_rst_n`` only with its ADC's fclk running.
 
 Clock tree
 ~~~~~~~~~~
@@ -206,99 +306,49 @@ BUFx12f at the root of the adc tree, which keeps their insertion under the
 fclk budget, and the rest of the fclk domain (the elastic buffer) sits about
 130 ps later.
 
-Floorplan check
-~~~~~~~~~~~~~~~
-
-``scripts/check_floorplan.py`` reads the placed top and lane as DEF, with their
-LEFs and setup files, and prints one line per item. It exits with 1 on any
-failed item and with 2 on anything it cannot read.
-
-================================ ==================================================
-item                             passes when
-================================ ==================================================
-outline                          aspect 2.7:1 to 3.3:1, long sides north and south
-lane utilization                 cells and taps of the placed lane fill 58% of its
-                                 rows, within 5 points
-keep-out                         no instance in it, a hard placement blockage and
-                                 M1 to M6 obstructions cover it, no M1 to M6 shape
-                                 of any net or pin enters it
-lanes                            R0 R0 MY MY, on the site grid, in one row
-channel widths                   both channels more than 0 and at most 12 um
-pin sides                        ADC groups south, every other port north; each
-                                 band under its lane's outer half, band 1 east of
-                                 the keep-out; core_clk within 2 um of the middle
-SRAMs                            unrotated, 7 um free of macros and the keep-out
-                                 beside every pin edge
-layers                           lane signals and abstract M1 to M6, top signals
-                                 to M7, only supply nets on M8 and M9
-scan chains                      8 top chains, each from scan_in[k] through lane
-                                 k/2 chain k mod 2 to scan_out[k], and 2 lane
-                                 chains
-================================ ==================================================
-
-Before the top's chains are stitched, ``--before-stitch`` turns the chain item
-into a waiver line. ``make brc-check`` runs the check without it.
-
-Top flow
-~~~~~~~~
-
-The top has its own synthesis, with the lane and the SRAMs read as black boxes
-from their Liberty views, and its own floorplan stage. Global placement and
-placement are the common stages. The lane views are taken from
-``build/brc_lane`` unless ``LANE_VIEWS`` names another folder.
-
-================= ========================================================
-target            result
-================= ========================================================
-brc-synth         build/brc/1_synth.v
-brc-floorplan     build/brc/2_floorplan.odb, with taps, grid and stitched chains
-brc-gplace        build/brc/3_1_gplace.odb
-brc-place         build/brc/3_place.odb and its timing report
-brc-check         floorplan check of the placed top and lane
-brc-check-ci      the same with ``--before-stitch``
-brc-bumps         power sources for sign-off
-================= ========================================================
-
-Lane outline
+Port budgets
 ------------
 
-The lane is sized from its synthesis: 50,257 cells and 7,060 um2 (47,453
-cells and 6,856 um2 without buffers and ties). Of its 8,609 flops, the 8,575
-outside the synchronizers become scan flops before placement, which adds
-0.073 um2 to each and brings the cells to 7,690 um2. The outline gives 58% at
-placement, once timing repair has added its buffers.
+Top
+~~~
 
-The outline keeps the lane's aspect such that four lanes, two channels, the
-spine and the strip under the lanes make a 3:1 die (see `Outline`_). With the
-relations given there, ``w = 0.9375 h - 8.69`` for lane width ``w`` and height
-``h``. The core is 2,044 sites by 472 rows, with four rows of margin on every
-side:
+The budgets of the top count from the mean clock arrival at its registers for
+the ports on core_clk and scan_clk, and from the launching fclk edge at the
+pin for the ADC ports. Every input is driven by a BUFx4_ASAP7_75t_R in the
+constraints and every output drives 5 fF. A budget is the part of the path
+outside the block: a core_clk input must arrive within 470 ps of the edge, and
+a core_clk output leaves the chip 420 ps before the next edge for its wire,
+buffers and the setup of the register that takes it, both with the chip's
+registers clocked at the top's mean arrival. The minimum delays of 0 ps leave
+hold on those paths to the chip's side.
 
-================= =================== ===================
-quantity          rule                value
-================= =================== ===================
-core              2,044 x 0.054 um    110.376 um
-                  472 x 0.270 um      127.440 um
-die               core + 2 x 1.080 um 112.536 x 129.600 um
-utilization       cells and taps      55.0% at the floorplan, 58.2% placed
-================= =================== ===================
+In functional mode:
 
-The die width is 0.024 um modulo the M5 pitch (0.048 um) and a whole number of
-sites, so a lane mirrored east-west on the top's 0.432 um grid keeps its pins
-on the top's M5 tracks and its rows on the top's sites.
+================================= ===== =================================== ===== =====
+ports                             dir   counted from                        max   min
+================================= ===== =================================== ===== =====
+adcN_data, adcN_frame             in    each fclkN edge at the pin          883   450
+cmd_data, cmd_valid, scan_en,     in    core_clk at the mean arrival        470   0
+test_mode
+acqN_data, acqN_valid, status,    out   core_clk at the mean arrival        420   0
+cmd_ready, scan_out
+core_rst_n, adcN_rst_n, scan_in   in    set_max_delay, latency ignored      941
+================================= ===== =================================== ===== =====
 
-The ADC pins lie at a pitch of 0.96 um, centred on the west half of the south
-edge, with fclk between data lane 9 and the frame lane. The exchange pins lie
-at a pitch of 0.144 um, centred on the east half of the south edge, in this
-order from west to east: bin_we, bin_addr, bin_data, bin_ok, own_flip,
-own_zero, own_data, pair_flip, pair_zero, pair_data, coef_data, corr_data,
-bfly_valid, bfly_index and bfly_data. core_clk is at the middle of the north
-edge, and the pin placer spreads the remaining ports along the north edge.
-Every signal pin is on M5. VDD and VSS are brought out on M6 straps, 0.288 um
-wide at a pitch of 5.4 um.
+Times are in ps. A sample launched on one fclk edge is captured on the
+opposite edge, so the same-edge setup checks are false paths. ``scan_in`` is
+bounded like an asynchronous input in this mode because ``scan_en`` holds
+every scan input off, and these three rows have no hold check.
 
-Lane port budgets
------------------
+In shift mode every port other than the clocks and resets takes 5,000 ps, half
+the scan_clk period, on either side of scan_clk's mean arrival (minimum 0 ps).
+core_clk and the fclk clocks, which every clock mux deselects, are timed as
+plain inputs with the same budget, and the resets keep their 941 ps bound.
+The exported constraints in `Hand-off views`_ hold these budgets with the
+reference register resolved for the final netlist.
+
+Lane
+~~~~
 
 Every core_clk port of the lane is registered on the lane side, so the budgets
 give the top the larger part of the period. Input delays count from the edge
@@ -354,6 +404,257 @@ flop of chain 0 is an fclk flop and scan_en holds its scan input off. In shift
 mode every port other than the clocks and resets takes 5,000 ps on either side
 of scan_clk. Note that the lane's timing views are written in functional mode,
 so they have no arcs at scan_in and scan_out.
+
+Two recombiners on the ASIC
+---------------------------
+
+The ASIC carries two recombiners, one for each input channel. Both are the
+same block with the same views, and each is placed R0, as the views describe
+it. Each recombiner needs its own:
+
+- south edge facing its channel's four ADC pairs, with the 92 pins of its ADC
+  bands in the order of `Pin order`_. The chip routes each band's fclk and
+  data from its ADC pair to these pins as one matched group, because the
+  window at the pin is the whole capture budget;
+- keep-out for its channel's ADC sampling-clock PLL, inside its own outline at
+  x 106.747 to 186.808 um and y 0 to 35.694 um from its lower-left corner.
+  No cell of the recombiner and none of its wires on M1 to M6 enter it, and
+  the chip must keep its own wires on those layers out of it as well;
+- branch of the chip's core_clk tree from the PLL to its core_clk pin. The
+  595 ps insertion limit counts from this pin, so the branch ends at the pin,
+  and the chip's registers that exchange ``cmd_*``, ``status`` and ``acqN_*``
+  with this recombiner are clocked at its mean register arrival (see
+  `Clocks`_). Each branch is therefore balanced against the registers of its
+  own channel's acquisition memory and command source;
+- command stream, status, acquisition outputs and eight scan chains;
+- bumps over its M9 straps. The IR figures assume the bump columns and rows of
+  `Power grid`_, relative to the block's lower-left corner, so the two blocks
+  must sit at offsets that keep them on the chip's 50 um bump pitch. Any other
+  bump placement needs new source points (``make brc-bumps``) and a new IR run.
+
+Lane abstract
+-------------
+
+The top is built on the lane's abstract: ``brc_lane.lef`` for placement and
+routing, and one Liberty view for each corner (``brc_lane_SS.lib``,
+``brc_lane_TT.lib`` and ``brc_lane_FF.lib``) for synthesis and timing. Integration needs the
+same files to read the top's netlist and layout, in which ``brc_lane`` is a
+macro. The Liberty views describe the lane at its pins in functional mode: the
+arcs at its inputs and outputs, with the clock insertion to its registers, and
+no arcs at scan_in and scan_out. Timing with them covers the top's paths up to
+the lane's pins but no path inside a lane, and nothing in shift mode through a
+lane. ``scripts/flat_timing`` links the lane's netlist and parasitics into every
+lane instance for those paths.
+
+The abstract handed off is the file that the top was built on. ``make handoff``
+compares it with the hash that the top's floorplan stage recorded, and the lane
+layout with the one that the top's final stage merged into its GDS, and stops
+on a difference. On the first pass the top was built on the abstract of the
+lane's clock-tree database (``build/lane_views_cts``), which the sign-off
+command's macros check finds different from the routed lane's in 11 places and
+which left 18 shorts at the lane pin bands. Every figure of the top from that
+pass is an estimate, and the next pass builds the top on the routed lane's
+views.
+
+Hand-off views
+--------------
+
+``make handoff`` copies or writes every view below into ``build/handoff`` and
+lists their SHA-256 sums in ``build/handoff/SHA256SUMS``. It takes the final
+databases as they stand and starts no stage of either level, so ``make final``,
+``make abstract`` and ``make brc-final`` come first. ``LANE_FINAL`` names the
+folder of the lane's final database (default: ``LANE_VIEWS``), ``LANE_VIEWS``
+that of the lane's abstract (default ``build/brc_lane``, as for the top's
+stages), ``TOP_FINAL`` that of the top (``build/brc``) and ``HANDOFF_DIR`` the
+output. The make targets in the table write the files that a view is copied
+from, and ``make handoff`` writes the constraints itself.
+
+================ ======================================== ================ ===========================================
+view             files in build/handoff                   from             checked by
+================ ======================================== ================ ===========================================
+lane layout      brc_lane.gds                             make final       signoff run (lane): drc, lvs; make handoff:
+                                                                           the layout merged into the top's GDS
+lane abstract    brc_lane.lef                             make abstract    make handoff: the LEF the top was built on;
+                                                                           signoff run (top): macros; make brc-check
+lane timing      brc_lane_SS.lib, brc_lane_TT.lib,        make abstract    signoff run (top): macros, and the top's
+                 brc_lane_FF.lib                                           timing checks, which read them
+lane netlist     brc_lane.v                               make final       scripts/flat_timing, scripts/targets,
+                                                                           scripts/capture_report
+lane parasitics  brc_lane_SS.spef, brc_lane_TT.spef,      make final       the same three scripts
+                 brc_lane_FF.spef
+lane constraints brc_lane.func.sdc, brc_lane.shift.sdc    make handoff     none
+top layout       brc.gds, with the four lanes merged      make brc-final   signoff run (top): drc, lvs
+top netlist      brc.v                                    make brc-final   scripts/flat_timing, scripts/targets,
+                                                                           scripts/capture_report
+top parasitics   brc_SS.spef, brc_TT.spef, brc_FF.spef    make brc-final   the same three scripts
+top constraints  brc.func.sdc, brc.shift.sdc              make handoff     none
+pin order        `Pin order`_ in this document            make             scripts/pin_order.py
+                                                          handoff-pins
+capture report   runs/capture_report.rst                  make             scripts/capture_report
+                                                          handoff-capture
+================ ======================================== ================ ===========================================
+
+The sign-off command checks the files that its configurations in
+``signoff/`` name, which are the final databases in ``build/brc_lane`` and
+``build/brc`` and the lane's views in ``build/brc_lane``, and the hand-off
+files are byte copies of those. It extracts its own parasitics and writes its
+own netlists from the databases, so it reads neither the SPEF nor the Verilog
+handed off.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+are one extraction, the one that the final stage wrote, and the corners differ
+only in their Liberty views. The netlists contain the fill, decap and tap
+cells, which have no timing view.
+
+The constraints in ``constraints/`` place their port budgets at the mean clock
+arrival through a procedure of the sign-off command's kit. ``make handoff``
+reads each of them on the final netlist with its parasitics at SS, TT and FF
+(``flow/common/handoff_sdc.tcl``), replaces every ``at_mean_arrival`` call by
+the register pin it picks there, and writes the result, so that it needs
+nothing but the netlist and a timer. The sign-off checks sdc, constrained,
+exceptions and slack read the constraints in ``constraints/``, and no check
+reads the written files.
+
+``make handoff-pins`` and ``make handoff-capture`` rewrite the pin tables of
+this document and ``runs/capture_report.rst`` from the same databases.
+
+On the first pass, ``make handoff LANE_VIEWS=build/lane_views_cts
+LANE_FINAL=build/lane_first`` wrote all 18 files in 6.5 minutes, most of it in
+the four constraint sessions. Read back by hand on the same netlists
+and parasitics, each written file gave the same worst slack, total negative
+slack and unconstrained endpoints as its source. With the routed lane's views
+(``LANE_VIEWS=build/lane_first``) the hand-off stops at the abstract, because
+the top was built on the clock-tree abstract. Compared in KLayout, the
+``brc_lane`` cell of the top's GDS holds the same instances and shapes as the
+lane's GDS, with 137 of the cells below it renamed by the merge.
+
+Capture report
+--------------
+
+``runs/capture_report.rst`` gives, for each band and each of its 42 capture
+flops (the rising-edge and falling-edge capture registers of ``u_adc_rx`` for
+the 20 data lanes and the frame lane), the data and clock arrivals counted
+from the chip's pins, data minus clock, its distance from the band's median,
+and the setup and hold slack at SS and FF. A summary gives each band's spread
+and worst slack at each corner. Data minus clock must lie within 30 ps of the
+band's median at every flop, and the setup and hold slacks, which are what the
+window of 450 ps on either side of the edge at the pin leaves, must not be
+negative.
+``scripts/capture_report`` (``make handoff-capture``) writes the report from
+one flat session of the chip for each corner (``flow/common/flat.tcl``, as
+``scripts/flat_timing`` and ``scripts/targets`` run it) and reads the sessions
+as ``scripts/targets`` does. It exits with 1 when a band misses its budget or
+window and with 2 when it cannot run, and then writes nothing.
+
+On the first pass every band meets both, with the widest spread 26.4 ps (band
+1, SS) and the least slack 430.1 ps for setup and 299.9 ps for hold, all of
+them estimates.
+
+Top flow
+--------
+
+The top has its own synthesis, with the lane and the SRAMs read as black boxes
+from their Liberty views, and its own floorplan stage. Global placement and
+placement are the common stages. The lane views are taken from
+``build/brc_lane`` unless ``LANE_VIEWS`` names another folder.
+
+================= ========================================================
+target            result
+================= ========================================================
+brc-synth         build/brc/1_synth.v
+brc-floorplan     build/brc/2_floorplan.odb, with taps, grid and stitched chains
+brc-gplace        build/brc/3_1_gplace.odb
+brc-place         build/brc/3_place.odb and its timing report
+brc-check         floorplan check of the placed top and lane
+brc-check-ci      the same with ``--before-stitch``
+brc-bumps         power sources for sign-off
+================= ========================================================
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.py`` reads the placed top and lane as DEF, with their
+LEFs and setup files, and prints one line per item. It exits with 1 on any
+failed item and with 2 on anything it cannot read.
+
+================================ ==================================================
+item                             passes when
+================================ ==================================================
+outline                          aspect 2.7:1 to 3.3:1, long sides north and south
+lane utilization                 cells and taps of the placed lane, fill and decap
+                                 left out, at most the final 58% less the growth
+                                 to the final stage (doc/specification.rst, Lane
+                                 utilization); a miss listed in signoff/pending
+                                 is reported open
+keep-out                         no instance in it, a hard placement blockage and
+                                 M1 to M6 obstructions cover it, no M1 to M6 shape
+                                 of any net or pin enters it
+lanes                            R0 R0 MY MY, on the site grid, in one row
+channel widths                   both channels more than 0 and at most 12 um
+pin sides                        ADC groups south, every other port north; each
+                                 band under its lane's outer half, band 1 east of
+                                 the keep-out; core_clk within 2 um of the middle
+SRAMs                            unrotated, 7 um free of macros and the keep-out
+                                 beside every pin edge
+layers                           lane signals and abstract M1 to M6, top signals
+                                 to M7, only supply nets on M8 and M9
+scan chains                      8 top chains, each from scan_in[k] through lane
+                                 k/2 chain k mod 2 to scan_out[k], and 2 lane
+                                 chains
+================================ ==================================================
+
+Before the top's chains are stitched, ``--before-stitch`` turns the chain item
+into a waiver line. ``make brc-check`` runs the check without it.
+
+Scan chains
+~~~~~~~~~~~
+
+Top chain ``k`` enters lane ``k / 2`` at its chain ``k mod 2`` and leaves the
+lane's scan output into an eighth of the top's scan flops, which are split west
+to east after a rough placement in the floorplan stage and ordered in rows 5.4
+um high. A lockup latch (DLLx1, clocked by the net at the lane's core_clk
+pin) stands between the lane's scan output and the first top flop, because
+the two ends sit on different clock trees. The last flop drives
+``scan_out[k]`` through an AND gate with ``test_mode``. The synchronizer flops
+stay plain flops and end no chain.
+
+Lane outline
+------------
+
+The lane is sized from its synthesis: 50,257 cells and 7,060 um2 (47,453
+cells and 6,856 um2 without buffers and ties). Of its 8,609 flops, the 8,575
+outside the synchronizers become scan flops before placement, which adds
+0.073 um2 to each and brings the cells to 7,690 um2. The outline gives 58% at
+placement, once timing repair has added its buffers.
+
+The outline keeps the lane's aspect such that four lanes, two channels, the
+spine and the strip under the lanes make a 3:1 die (see `Outline`_). With the
+relations given there, ``w = 0.9375 h - 8.69`` for lane width ``w`` and height
+``h``. The core is 2,044 sites by 472 rows, with four rows of margin on every
+side:
+
+================= =================== ===================
+quantity          rule                value
+================= =================== ===================
+core              2,044 x 0.054 um    110.376 um
+                  472 x 0.270 um      127.440 um
+die               core + 2 x 1.080 um 112.536 x 129.600 um
+utilization       cells and taps      55.0% at the floorplan, 58.2% placed
+================= =================== ===================
+
+The die width is 0.024 um modulo the M5 pitch (0.048 um) and a whole number of
+sites, so a lane mirrored east-west on the top's 0.432 um grid keeps its pins
+on the top's M5 tracks and its rows on the top's sites.
+
+The ADC pins lie at a pitch of 0.96 um, centred on the west half of the south
+edge, with fclk between data lane 9 and the frame lane. The exchange pins lie
+at a pitch of 0.144 um, centred on the east half of the south edge, in this
+order from west to east: bin_we, bin_addr, bin_data, bin_ok, own_flip,
+own_zero, own_data, pair_flip, pair_zero, pair_data, coef_data, corr_data,
+bfly_valid, bfly_index and bfly_data. core_clk is at the middle of the north
+edge, and the pin placer spreads the remaining ports along the north edge.
+Every signal pin is on M5. VDD and VSS are brought out on M6 straps, 0.288 um
+wide at a pitch of 5.4 um.
 
 Lane flow
 ---------
@@ -431,3 +732,287 @@ repaired by the flow with scan_en free, so that the shift links between
 branches of a tree get their delay cells too. The chains invert, because
 SDFHx1 has only QN. Each scan_out is the AND of test_mode and the chain's
 last flop, so it stays low outside test mode.
+
+Pin order
+---------
+
+.. pin-order begin: generated by scripts/pin_order.py
+
+The tables below are generated by ``scripts/pin_order.py`` (``make
+handoff-pins``) from ``build/brc/6_final.def`` and
+``build/lane_first/6_final.def``. The x position is the centre of the pin in the
+top, and the lane pin is the one that the port reaches, at its place in the
+placed lane.
+
+These are the databases of the first pass (runs/signoff_first_pass.rst).
+
+South edge, west to east:
+
+==== ============= ======= ===== ==================== ===============
+band port          x (um)  layer lane pin             lane pin x (um)
+==== ============= ======= ===== ==================== ===============
+0    adc0_rst_n    21.468  M5    u_lane0/adc_rst_n    21.468
+0    adc0_data[0]  22.428  M5    u_lane0/adc_data[0]  22.428
+0    adc0_data[1]  23.388  M5    u_lane0/adc_data[1]  23.388
+0    adc0_data[2]  24.348  M5    u_lane0/adc_data[2]  24.348
+0    adc0_data[3]  25.308  M5    u_lane0/adc_data[3]  25.308
+0    adc0_data[4]  26.268  M5    u_lane0/adc_data[4]  26.268
+0    adc0_data[5]  27.228  M5    u_lane0/adc_data[5]  27.228
+0    adc0_data[6]  28.188  M5    u_lane0/adc_data[6]  28.188
+0    adc0_data[7]  29.148  M5    u_lane0/adc_data[7]  29.148
+0    adc0_data[8]  30.108  M5    u_lane0/adc_data[8]  30.108
+0    adc0_data[9]  31.068  M5    u_lane0/adc_data[9]  31.068
+0    fclk0         32.028  M5    u_lane0/fclk         32.028
+0    adc0_frame    32.988  M5    u_lane0/adc_frame    32.988
+0    adc0_data[10] 33.948  M5    u_lane0/adc_data[10] 33.948
+0    adc0_data[11] 34.908  M5    u_lane0/adc_data[11] 34.908
+0    adc0_data[12] 35.868  M5    u_lane0/adc_data[12] 35.868
+0    adc0_data[13] 36.828  M5    u_lane0/adc_data[13] 36.828
+0    adc0_data[14] 37.788  M5    u_lane0/adc_data[14] 37.788
+0    adc0_data[15] 38.748  M5    u_lane0/adc_data[15] 38.748
+0    adc0_data[16] 39.708  M5    u_lane0/adc_data[16] 39.708
+0    adc0_data[17] 40.668  M5    u_lane0/adc_data[17] 40.668
+0    adc0_data[18] 41.628  M5    u_lane0/adc_data[18] 41.628
+0    adc0_data[19] 42.588  M5    u_lane0/adc_data[19] 42.588
+1    adc1_rst_n    187.788 M5    u_lane1/adc_rst_n    145.884
+1    adc1_data[0]  188.220 M5    u_lane1/adc_data[0]  146.844
+1    adc1_data[1]  188.604 M5    u_lane1/adc_data[1]  147.804
+1    adc1_data[2]  188.988 M5    u_lane1/adc_data[2]  148.764
+1    adc1_data[3]  189.420 M5    u_lane1/adc_data[3]  149.724
+1    adc1_data[4]  189.804 M5    u_lane1/adc_data[4]  150.684
+1    adc1_data[5]  190.188 M5    u_lane1/adc_data[5]  151.644
+1    adc1_data[6]  190.620 M5    u_lane1/adc_data[6]  152.604
+1    adc1_data[7]  191.004 M5    u_lane1/adc_data[7]  153.564
+1    adc1_data[8]  191.388 M5    u_lane1/adc_data[8]  154.524
+1    adc1_data[9]  191.772 M5    u_lane1/adc_data[9]  155.484
+1    fclk1         192.204 M5    u_lane1/fclk         156.444
+1    adc1_frame    192.588 M5    u_lane1/adc_frame    157.404
+1    adc1_data[10] 192.972 M5    u_lane1/adc_data[10] 158.364
+1    adc1_data[11] 193.404 M5    u_lane1/adc_data[11] 159.324
+1    adc1_data[12] 193.788 M5    u_lane1/adc_data[12] 160.284
+1    adc1_data[13] 194.172 M5    u_lane1/adc_data[13] 161.244
+1    adc1_data[14] 194.604 M5    u_lane1/adc_data[14] 162.204
+1    adc1_data[15] 194.988 M5    u_lane1/adc_data[15] 163.164
+1    adc1_data[16] 195.372 M5    u_lane1/adc_data[16] 164.124
+1    adc1_data[17] 195.804 M5    u_lane1/adc_data[17] 165.084
+1    adc1_data[18] 196.188 M5    u_lane1/adc_data[18] 166.044
+1    adc1_data[19] 196.572 M5    u_lane1/adc_data[19] 167.004
+2    adc2_data[19] 366.732 M5    u_lane2/adc_data[19] 366.732
+2    adc2_data[18] 367.692 M5    u_lane2/adc_data[18] 367.692
+2    adc2_data[17] 368.652 M5    u_lane2/adc_data[17] 368.652
+2    adc2_data[16] 369.612 M5    u_lane2/adc_data[16] 369.612
+2    adc2_data[15] 370.572 M5    u_lane2/adc_data[15] 370.572
+2    adc2_data[14] 371.532 M5    u_lane2/adc_data[14] 371.532
+2    adc2_data[13] 372.492 M5    u_lane2/adc_data[13] 372.492
+2    adc2_data[12] 373.452 M5    u_lane2/adc_data[12] 373.452
+2    adc2_data[11] 374.412 M5    u_lane2/adc_data[11] 374.412
+2    adc2_data[10] 375.372 M5    u_lane2/adc_data[10] 375.372
+2    adc2_frame    376.332 M5    u_lane2/adc_frame    376.332
+2    fclk2         377.292 M5    u_lane2/fclk         377.292
+2    adc2_data[9]  378.252 M5    u_lane2/adc_data[9]  378.252
+2    adc2_data[8]  379.212 M5    u_lane2/adc_data[8]  379.212
+2    adc2_data[7]  380.172 M5    u_lane2/adc_data[7]  380.172
+2    adc2_data[6]  381.132 M5    u_lane2/adc_data[6]  381.132
+2    adc2_data[5]  382.092 M5    u_lane2/adc_data[5]  382.092
+2    adc2_data[4]  383.052 M5    u_lane2/adc_data[4]  383.052
+2    adc2_data[3]  384.012 M5    u_lane2/adc_data[3]  384.012
+2    adc2_data[2]  384.972 M5    u_lane2/adc_data[2]  384.972
+2    adc2_data[1]  385.932 M5    u_lane2/adc_data[1]  385.932
+2    adc2_data[0]  386.892 M5    u_lane2/adc_data[0]  386.892
+2    adc2_rst_n    387.852 M5    u_lane2/adc_rst_n    387.852
+3    adc3_data[19] 491.148 M5    u_lane3/adc_data[19] 491.148
+3    adc3_data[18] 492.108 M5    u_lane3/adc_data[18] 492.108
+3    adc3_data[17] 493.068 M5    u_lane3/adc_data[17] 493.068
+3    adc3_data[16] 494.028 M5    u_lane3/adc_data[16] 494.028
+3    adc3_data[15] 494.988 M5    u_lane3/adc_data[15] 494.988
+3    adc3_data[14] 495.948 M5    u_lane3/adc_data[14] 495.948
+3    adc3_data[13] 496.908 M5    u_lane3/adc_data[13] 496.908
+3    adc3_data[12] 497.868 M5    u_lane3/adc_data[12] 497.868
+3    adc3_data[11] 498.828 M5    u_lane3/adc_data[11] 498.828
+3    adc3_data[10] 499.788 M5    u_lane3/adc_data[10] 499.788
+3    adc3_frame    500.748 M5    u_lane3/adc_frame    500.748
+3    fclk3         501.708 M5    u_lane3/fclk         501.708
+3    adc3_data[9]  502.668 M5    u_lane3/adc_data[9]  502.668
+3    adc3_data[8]  503.628 M5    u_lane3/adc_data[8]  503.628
+3    adc3_data[7]  504.588 M5    u_lane3/adc_data[7]  504.588
+3    adc3_data[6]  505.548 M5    u_lane3/adc_data[6]  505.548
+3    adc3_data[5]  506.508 M5    u_lane3/adc_data[5]  506.508
+3    adc3_data[4]  507.468 M5    u_lane3/adc_data[4]  507.468
+3    adc3_data[3]  508.428 M5    u_lane3/adc_data[3]  508.428
+3    adc3_data[2]  509.388 M5    u_lane3/adc_data[2]  509.388
+3    adc3_data[1]  510.348 M5    u_lane3/adc_data[1]  510.348
+3    adc3_data[0]  511.308 M5    u_lane3/adc_data[0]  511.308
+3    adc3_rst_n    512.268 M5    u_lane3/adc_rst_n    512.268
+==== ============= ======= ===== ==================== ===============
+
+North edge, west to east:
+
+============= ======= ===== ==================== ===============
+port          x (um)  layer lane pin             lane pin x (um)
+============= ======= ===== ==================== ===============
+acq0_valid    62.604  M5    u_lane0/acq_valid    62.604
+scan_out[1]   111.468 M5
+scan_out[0]   111.564 M5
+acq0_data[12] 112.236 M5    u_lane0/acq_data[12] 112.236
+acq0_data[13] 112.332 M5    u_lane0/acq_data[13] 112.332
+acq0_data[23] 112.428 M5    u_lane0/acq_data[23] 112.428
+acq0_data[1]  112.716 M5    u_lane0/acq_data[1]  112.716
+acq0_data[14] 113.100 M5    u_lane0/acq_data[14] 113.100
+acq0_data[15] 113.196 M5    u_lane0/acq_data[15] 113.196
+acq0_data[22] 113.292 M5    u_lane0/acq_data[22] 113.292
+acq0_data[0]  113.388 M5    u_lane0/acq_data[0]  113.388
+acq0_data[2]  113.484 M5    u_lane0/acq_data[2]  113.484
+acq0_data[6]  113.580 M5    u_lane0/acq_data[6]  113.580
+acq0_data[18] 113.676 M5    u_lane0/acq_data[18] 113.676
+acq0_data[5]  113.772 M5    u_lane0/acq_data[5]  113.772
+acq0_data[3]  113.868 M5    u_lane0/acq_data[3]  113.868
+acq0_data[4]  113.964 M5    u_lane0/acq_data[4]  113.964
+acq0_data[16] 114.060 M5    u_lane0/acq_data[16] 114.060
+acq0_data[19] 114.156 M5    u_lane0/acq_data[19] 114.156
+acq0_data[21] 114.252 M5    u_lane0/acq_data[21] 114.252
+acq0_data[7]  114.348 M5    u_lane0/acq_data[7]  114.348
+acq0_data[9]  114.444 M5    u_lane0/acq_data[9]  114.444
+acq0_data[20] 114.540 M5    u_lane0/acq_data[20] 114.540
+acq0_data[8]  114.636 M5    u_lane0/acq_data[8]  114.636
+acq0_data[17] 114.732 M5    u_lane0/acq_data[17] 114.732
+acq0_data[11] 114.828 M5    u_lane0/acq_data[11] 114.828
+acq0_data[10] 114.924 M5    u_lane0/acq_data[10] 114.924
+scan_in[1]    115.596 M5    u_lane0/scan_in[1]   115.596
+scan_in[0]    115.692 M5    u_lane0/scan_in[0]   115.692
+acq1_valid    187.020 M5    u_lane1/acq_valid    187.020
+cmd_data[0]   231.420 M5
+cmd_data[1]   232.476 M5
+cmd_data[2]   233.484 M5
+cmd_data[3]   234.540 M5
+cmd_data[4]   235.596 M5
+scan_out[3]   235.884 M5
+scan_out[2]   235.980 M5
+cmd_data[5]   236.604 M5
+acq1_data[12] 236.652 M5    u_lane1/acq_data[12] 236.652
+acq1_data[13] 236.748 M5    u_lane1/acq_data[13] 236.748
+acq1_data[23] 236.844 M5    u_lane1/acq_data[23] 236.844
+acq1_data[1]  237.132 M5    u_lane1/acq_data[1]  237.132
+acq1_data[14] 237.516 M5    u_lane1/acq_data[14] 237.516
+acq1_data[15] 237.612 M5    u_lane1/acq_data[15] 237.612
+cmd_data[6]   237.660 M5
+acq1_data[22] 237.708 M5    u_lane1/acq_data[22] 237.708
+acq1_data[0]  237.804 M5    u_lane1/acq_data[0]  237.804
+acq1_data[2]  237.900 M5    u_lane1/acq_data[2]  237.900
+acq1_data[6]  237.996 M5    u_lane1/acq_data[6]  237.996
+acq1_data[18] 238.092 M5    u_lane1/acq_data[18] 238.092
+acq1_data[5]  238.188 M5    u_lane1/acq_data[5]  238.188
+acq1_data[3]  238.284 M5    u_lane1/acq_data[3]  238.284
+acq1_data[4]  238.380 M5    u_lane1/acq_data[4]  238.380
+acq1_data[16] 238.476 M5    u_lane1/acq_data[16] 238.476
+acq1_data[19] 238.572 M5    u_lane1/acq_data[19] 238.572
+acq1_data[21] 238.668 M5    u_lane1/acq_data[21] 238.668
+cmd_data[7]   238.716 M5
+acq1_data[7]  238.764 M5    u_lane1/acq_data[7]  238.764
+acq1_data[9]  238.860 M5    u_lane1/acq_data[9]  238.860
+acq1_data[20] 238.956 M5    u_lane1/acq_data[20] 238.956
+acq1_data[8]  239.052 M5    u_lane1/acq_data[8]  239.052
+acq1_data[17] 239.148 M5    u_lane1/acq_data[17] 239.148
+acq1_data[11] 239.244 M5    u_lane1/acq_data[11] 239.244
+acq1_data[10] 239.340 M5    u_lane1/acq_data[10] 239.340
+cmd_data[8]   239.772 M5
+scan_in[3]    240.012 M5    u_lane1/scan_in[1]   240.012
+scan_in[2]    240.108 M5    u_lane1/scan_in[0]   240.108
+cmd_data[9]   240.780 M5
+cmd_data[10]  241.836 M5
+cmd_data[11]  242.892 M5
+cmd_data[12]  243.948 M5
+cmd_data[13]  244.956 M5
+cmd_data[14]  246.012 M5
+cmd_data[15]  247.068 M5
+cmd_data[16]  248.076 M5
+cmd_data[17]  249.132 M5
+cmd_data[18]  250.188 M5
+cmd_data[19]  251.244 M5
+cmd_data[20]  252.252 M5
+cmd_data[21]  253.308 M5
+cmd_data[22]  254.364 M5
+cmd_data[23]  255.420 M5
+cmd_data[24]  256.428 M5
+cmd_data[25]  257.484 M5
+cmd_data[26]  258.540 M5
+cmd_data[27]  259.548 M5
+cmd_data[28]  260.604 M5
+cmd_data[29]  261.660 M5
+cmd_data[30]  262.716 M5
+cmd_data[31]  263.724 M5
+cmd_ready     264.780 M5
+cmd_valid     265.836 M5
+core_clk      266.892 M5
+core_rst_n    267.900 M5
+scan_clk      268.956 M5
+scan_en       270.012 M5
+test_mode     271.020 M5
+status[0]     272.076 M5
+status[1]     273.132 M5
+status[2]     274.188 M5
+status[3]     275.196 M5
+status[4]     276.252 M5
+status[5]     277.308 M5
+status[6]     278.316 M5
+status[7]     279.372 M5
+scan_in[4]    293.628 M5    u_lane2/scan_in[0]   293.628
+scan_in[5]    293.724 M5    u_lane2/scan_in[1]   293.724
+acq2_data[10] 294.396 M5    u_lane2/acq_data[10] 294.396
+acq2_data[11] 294.492 M5    u_lane2/acq_data[11] 294.492
+acq2_data[17] 294.588 M5    u_lane2/acq_data[17] 294.588
+acq2_data[8]  294.684 M5    u_lane2/acq_data[8]  294.684
+acq2_data[20] 294.780 M5    u_lane2/acq_data[20] 294.780
+acq2_data[9]  294.876 M5    u_lane2/acq_data[9]  294.876
+acq2_data[7]  294.972 M5    u_lane2/acq_data[7]  294.972
+acq2_data[21] 295.068 M5    u_lane2/acq_data[21] 295.068
+acq2_data[19] 295.164 M5    u_lane2/acq_data[19] 295.164
+acq2_data[16] 295.260 M5    u_lane2/acq_data[16] 295.260
+acq2_data[4]  295.356 M5    u_lane2/acq_data[4]  295.356
+acq2_data[3]  295.452 M5    u_lane2/acq_data[3]  295.452
+acq2_data[5]  295.548 M5    u_lane2/acq_data[5]  295.548
+acq2_data[18] 295.644 M5    u_lane2/acq_data[18] 295.644
+acq2_data[6]  295.740 M5    u_lane2/acq_data[6]  295.740
+acq2_data[2]  295.836 M5    u_lane2/acq_data[2]  295.836
+acq2_data[0]  295.932 M5    u_lane2/acq_data[0]  295.932
+acq2_data[22] 296.028 M5    u_lane2/acq_data[22] 296.028
+acq2_data[15] 296.124 M5    u_lane2/acq_data[15] 296.124
+acq2_data[14] 296.220 M5    u_lane2/acq_data[14] 296.220
+acq2_data[1]  296.604 M5    u_lane2/acq_data[1]  296.604
+acq2_data[23] 296.892 M5    u_lane2/acq_data[23] 296.892
+acq2_data[13] 296.988 M5    u_lane2/acq_data[13] 296.988
+acq2_data[12] 297.084 M5    u_lane2/acq_data[12] 297.084
+scan_out[4]   297.756 M5
+scan_out[5]   297.852 M5
+acq2_valid    346.716 M5    u_lane2/acq_valid    346.716
+scan_in[6]    418.044 M5    u_lane3/scan_in[0]   418.044
+scan_in[7]    418.140 M5    u_lane3/scan_in[1]   418.140
+acq3_data[10] 418.812 M5    u_lane3/acq_data[10] 418.812
+acq3_data[11] 418.908 M5    u_lane3/acq_data[11] 418.908
+acq3_data[17] 419.004 M5    u_lane3/acq_data[17] 419.004
+acq3_data[8]  419.100 M5    u_lane3/acq_data[8]  419.100
+acq3_data[20] 419.196 M5    u_lane3/acq_data[20] 419.196
+acq3_data[9]  419.292 M5    u_lane3/acq_data[9]  419.292
+acq3_data[7]  419.388 M5    u_lane3/acq_data[7]  419.388
+acq3_data[21] 419.484 M5    u_lane3/acq_data[21] 419.484
+acq3_data[19] 419.580 M5    u_lane3/acq_data[19] 419.580
+acq3_data[16] 419.676 M5    u_lane3/acq_data[16] 419.676
+acq3_data[4]  419.772 M5    u_lane3/acq_data[4]  419.772
+acq3_data[3]  419.868 M5    u_lane3/acq_data[3]  419.868
+acq3_data[5]  419.964 M5    u_lane3/acq_data[5]  419.964
+acq3_data[18] 420.060 M5    u_lane3/acq_data[18] 420.060
+acq3_data[6]  420.156 M5    u_lane3/acq_data[6]  420.156
+acq3_data[2]  420.252 M5    u_lane3/acq_data[2]  420.252
+acq3_data[0]  420.348 M5    u_lane3/acq_data[0]  420.348
+acq3_data[22] 420.444 M5    u_lane3/acq_data[22] 420.444
+acq3_data[15] 420.540 M5    u_lane3/acq_data[15] 420.540
+acq3_data[14] 420.636 M5    u_lane3/acq_data[14] 420.636
+acq3_data[1]  421.020 M5    u_lane3/acq_data[1]  421.020
+acq3_data[23] 421.308 M5    u_lane3/acq_data[23] 421.308
+acq3_data[13] 421.404 M5    u_lane3/acq_data[13] 421.404
+acq3_data[12] 421.500 M5    u_lane3/acq_data[12] 421.500
+scan_out[6]   422.172 M5
+scan_out[7]   422.268 M5
+acq3_valid    471.132 M5    u_lane3/acq_valid    471.132
+============= ======= ===== ==================== ===============
+
+.. pin-order end

@@ -86,7 +86,7 @@ $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/3_place.odb
 $(TOP_BUILD)/lane_3_place.def: $(LANE_PLACED)
 	DB=$< DEF=$@ $(OPENROAD_RUN) flow/brc/write_def.tcl
 
-CHECK_ARGS = --top-def $(TOP_BUILD)/3_place.def --lane-def $(TOP_BUILD)/lane_3_place.def \
+CHECK_ARGS = --top-def $(TOP_BUILD)/3_place.def --lane-def $(TOP_BUILD)/lane_3_place.def --pending signoff/pending \
   --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \

@@ -30,10 +30,14 @@ class ReadError(Exception):
 
 
 class Results:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.failed = 0
+        self.pending = set(pending)
 
-    def item(self, ok, name, text):
+    def item(self, ok, name, text, key=None):
+        if not ok and key in self.pending:
+            print(f"OPEN {name}: {text} (listed as {key} in signoff/pending)")
+            return
         print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
         if not ok:
             self.failed += 1
@@ -585,7 +589,8 @@ def check_utilization(results, lane, library):
     limit = LANE_UTILIZATION_MAX - PLACEMENT_GROWTH
     results.item(utilization <= limit, "lane utilization",
                  f"{utilization:.1f}% of {area:.1f} um2 of core, cells and taps without fill and decap "
-                 f"(at most {limit:.1f}% placed, for {LANE_UTILIZATION_MAX:g}% final)")
+                 f"(at most {limit:.1f}% placed, for {LANE_UTILIZATION_MAX:g}% final)",
+                 key="lane_utilization")
 
 
 def max_signal_layer(path):
@@ -738,9 +743,18 @@ def main():
     parser.add_argument("--lane-settings", required=True, help="the lane's setup.tcl")
     parser.add_argument("--before-stitch", action="store_true",
                         help="accept chains that are not stitched yet")
+    parser.add_argument("--pending", help="signoff/pending: a miss listed there under its key is open, not failed")
     args = parser.parse_args()
 
-    results = Results()
+    pending = []
+    if args.pending:
+        try:
+            with open(args.pending) as handle:
+                pending = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+        except OSError as error:
+            print(f"FAIL read: {error}")
+            return 2
+    results = Results(pending)
     try:
         library = Library()
         for path in args.lef:

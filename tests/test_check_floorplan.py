@@ -58,3 +58,21 @@ def test_unreadable_input_fails():
     result, _ = run_check("good", top_def=CASES / "good" / "missing.def")
     assert result.returncode == 2
     assert "FAIL read" in result.stdout
+
+
+def test_listed_utilization_miss_is_open(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("# open items\nlane_utilization   58.0% placed against 53.4%\n")
+    result, failed = run_check("bad", "--pending", str(pending))
+    assert "lane utilization" not in failed
+    assert "OPEN lane utilization: 58.0%" in result.stdout
+    assert result.returncode == 1
+    # another key leaves the miss failed
+    pending.write_text("flat_timing   something else\n")
+    result, failed = run_check("bad", "--pending", str(pending))
+    assert "lane utilization" in failed
+
+
+def test_missing_pending_file_fails(tmp_path):
+    result, _ = run_check("good", "--pending", str(tmp_path / "missing"))
+    assert result.returncode == 2
