@@ -83,6 +83,9 @@ contiguous      each block has ``k`` one above the block before it
 allow           the set of bands taking part is one of a list
 grow            no band leaves the set of bands taking part
 quiet           no ``acqN_valid`` at all
+still           no ``acqN_data`` changes from the fifth cycle after the last
+                valid cycle on, checked back to that cycle and then in every
+                cycle
 spacing         block starts exactly so many cycles apart
 version         configuration version at least so high
 blocks          at least so many blocks since a mark
@@ -92,6 +95,15 @@ watch           the same in every cycle, and ``cmd_ready`` high in every cycle
 ready           ``cmd_ready`` equals a value
 wait index      fails when the stream is already further than allowed
 =============== ===============================================================
+
+The still rule follows from the back-end clock gate. Inverse-FFT output ``n``
+is on ``acqN_data`` in cycle ``c + 78 + n`` (``doc/interface.rst``), so the last
+output of a block (``n = 63``) arrives four cycles after its last valid sample
+(``n = 59``). Once that block has left and ``run`` is low, no block is in
+flight, the gate is closed and the output register cannot change. The stop run
+sets the rule after each stop and clears it before ``run`` rises. The value
+held is not checked, because the interface leaves ``acqN_data`` open while
+``acqN_valid`` is low.
 
 When a block matches nothing, the testbench prints the nearest expected block
 and its first differing sample with lane and index ``n``.
@@ -118,13 +130,21 @@ join             All links released one after another while ``run`` is high.
 resets           Core reset in the middle of an output block, with a new table
                  and flips after it. Then a link reset of each band 24 cycles
                  after its block entered the FFT. That block reads the band as
-                 zero, the other bands go on, and the band rejoins.
+                 zero, the other bands go on, and the band rejoins. Last, fclk0
+                 stops one sample after a marker edge and a core reset follows
+                 while it is stopped. Band 0 times out after the bring-up, its
+                 error is cleared, and its clock returns at a midpoint. No
+                 sample captured before the reset may reach the buffer, so band
+                 0 rejoins with no sticky error.
 stop             ``run`` falls while a block enters the FFT. That block is output
                  whole, and the output then stays quiet with ``status`` at zero.
                  After 1200 cycles ``run`` rises, and the first block is the first
                  that can follow the flush. Three more stops of about 600 cycles
                  follow, each after seven blocks, so the back-end clock gates
-                 close four times in one run.
+                 close four times in one run. A fifth stop comes while the
+                 first block after a rise enters the FFT, so that block reaches
+                 the butterfly alone, with no earlier block in the back end.
+                 After each stop ``acqN_data`` must hold still (rule still).
 faults           fclk stops for 520 cycles on bands 1 and 2, then on bands 0 and 3.
                  The links of bands 0 and 3 are reset and released while their fclk
                  is still stopped, and both link bits stay low until the clocks
@@ -203,6 +223,10 @@ Known limits
   word written just after the flush can be lost. The framer searches for a
   marker after every flush, so such a loss never reaches a block, but no run
   provokes it on purpose.
+* The last part of the resets run has its point only while the marker after
+  which fclk0 stops is still in the capture registers, which depends on band
+  0's phase and offset. The run does not check that it is, so a change of
+  either must be followed by a mutant run.
 * The sign-off crossing check does not judge Gray coding. The lane's unit
   bench ``tests/unit/lane_fifo_tb.sv`` checks that each pointer changes one
   bit at a time.
@@ -210,37 +234,116 @@ Known limits
 Mutants
 -------
 
-The mutant run of ``brc`` catches 30 of 30 mutants drawn over all modules and
-17 of 20 in control logic, with two more in each set proved equivalent. The
-seven mutants that the bench let through before the overflow run and the
-longer stop and faults runs, and the run that answers each, are:
+The sign-off mutant check draws 30 mutants over all modules and 20 in control
+logic at each level. The lane's mutants are placed in ``u_lane0`` of the same
+bench. The runs ``signoff run signoff/brc_lane.toml --only bench,mutants`` and
+``signoff run signoff/brc.toml --only bench,mutants``, with the nine runs above,
+give:
 
-======= ================================================ ==================================================
-mutant  change                                           result
-======= ================================================ ==================================================
-14      read pointer bit 1 into the fclk side of lane 0  caught by overflow, where band 0 loses words
-        stuck at 0                                       below 64 and sets its sticky error
-25      fclk-side reset of lane 3 asserted only at an    caught by faults, where band 3 aligns on words from
-        fclk edge                                        before its link reset and reports its link up
-95      ``back_active`` of lane 1 stuck at 1             not observable, see below
-103     back-end block count of lane 3 steps from 1 to 3 caught by stop, where the count wraps after three
-                                                         stops and the fourth gates lane 3 with a block inside
-105     back-end gate enable of lane 1 stuck open        not observable, see below
-106     write pointer of lane 3 advances on a write      caught by overflow, where band 3 writes past its
-        into a full buffer                               read side and corrupted blocks come out intact
-109     inverse-FFT output index of lane 3 permuted      not observable, see below
-        within groups of four
-======= ================================================ ==================================================
+===== ============ ============= ================ ==========
+level caught, all  caught,       proved           check time
+                   control       equivalent
+===== ============ ============= ================ ==========
+lane  30 of 30     17 of 20      3 and 1          457 s
+top   29 of 30     18 of 20      1 and 2          985 s
+===== ============ ============= ================ ==========
 
-The three survivors change no output that the specification defines. The
-back-end gate of a lane closes only after the last inverse-FFT output of its
-last block has been clocked, so the held valid that ``back_active`` masks is
-always low (95). A gate that stays open lets the back end run on as it does
-while ``run`` is high, which costs power only (105). End discard keeps or drops
-each group of four samples whole, so the permuted index leaves ``acq3_valid``
-and every valid sample unchanged (109). Mutants 105 and 109 change only what
-``acqN_data`` holds while ``acqN_valid`` is low, which the specification leaves
-open.
+Proved equivalent mutants are replaced by new draws and are not counted.
+Both bars (26 of 30, 14 of 20) are met. The mutants that an earlier bench let
+through, and the run that now catches each, are:
+
+===== ====== ================================================ ==================================================
+level mutant change                                           result
+===== ====== ================================================ ==================================================
+top   14     read pointer bit 1 into the fclk side of lane 0  caught by overflow, where band 0 loses words
+             stuck at 0                                       below 64 and sets its sticky error
+top   25     fclk-side reset of lane 3 asserted only at an    caught by faults, where band 3 aligns on words from
+             fclk edge                                        before its link reset and reports its link up
+top   103    back-end block count of lane 3 steps from 1 to 3 caught by stop, where the count wraps after three
+                                                              stops and the fourth gates lane 3 with a block inside
+top   105    ``back_tail != 0`` stuck at 1 in the back-end    caught by stop: the back end of lane 1 is never
+             gate enable of lane 1                            gated, and ``acq1_data`` changes after the last
+                                                              block has left (rule still)
+top   106    write pointer of lane 3 advances on a write      caught by overflow, where band 3 writes past its
+             into a full buffer                               read side and corrupted blocks come out intact
+lane  5      ``!back_block_in`` inverted where the back-end   caught by stop: the count only grows, so the gate
+             block count steps down                           stays open after the first stop and ``acq0_data``
+                                                              changes after the last block has left
+lane  18     ``core_arst_n`` stuck at 1 into the fclk reset   caught by resets: after the core reset the samples
+             synchronizer                                     held when fclk0 stopped reach the buffer, band 0
+                                                              aligns on the stale marker and sets its sticky error
+lane  95     bit 2 of the back-end tail decrement stuck at 0  caught by stop: the tail lasts 81 cycles in place
+                                                              of 161, so the lone block of the fifth stop meets a
+                                                              gated back end and is lost
+lane  102    ``timeout_hit`` stuck at 0 in the timeout flag   caught by resets: band 0 stays stopped after its
+                                                              timeout, the idle count wraps, and the sticky
+                                                              error returns 256 cycles later, after its clear
+===== ====== ================================================ ==================================================
+
+The back-end tail only matters for a block that reaches the butterfly with no
+block before it still in the back end. In a stream of blocks the previous block
+holds the gate open, so every stop before the fifth hid lane mutant 95.
+
+Survivors
+~~~~~~~~~
+
+Two of the top's survivors are equivalent. The check's proofs did not settle
+them within their time limit, since each needs an invariant over registers that
+the mutant does not touch, so they stay listed as survivors.
+
+* Top 13, ``timer_bank[1]`` stuck at 1 in ``block_buffers``. The two
+  write-window timers are loaded in turn at each ``block_start``, each with the
+  current ``bank_pointer``. ``timer_next`` and ``bank_pointer`` both reset to 0
+  and both toggle at every ``block_start``, so they are always equal and timer
+  1 is only ever loaded with bank 1. Its bank is read only while the timer is
+  busy, which it is only after such a load, so its reset value is never read.
+* Top 95, ``back_active`` of lane 1 stuck at 1. ``back_active`` masks the
+  inverse FFT's ``out_valid`` on its way to ``acq_valid``. A block is counted
+  in ``back_blocks`` from the cycle after its first bin reaches the lane until
+  its last inverse-FFT output, so the back-end gate is open and has run in the
+  cycle before, and ``back_active`` is high, in every cycle in which
+  ``out_valid`` is high. The gate closes only after the edge that clears
+  ``out_valid`` at the block's last output, and the held value stays low until
+  a new block has opened the gate. A core reset clears the count, the block
+  phases of the inverse FFT and ``out_valid`` together, with the gate open.
+
+Three survivors change something at a port that the specification leaves
+open, so the bench cannot check it:
+
+* Top 109, bit 1 of the inverse-FFT output count of lane 3 inverted before its
+  increment. The count runs 0, 3, 2, 1, 4, 7, 6, 5 and so on, so every group of
+  four keeps its indices. End discard keeps whole groups (``n = 4`` to 59), and
+  the data follows the pipeline and not the count, so ``acq3_valid`` and every
+  valid sample are unchanged. The count reaches 63 two outputs early, so after
+  the last block of a stop the back end of lane 3 is gated two cycles early and
+  ``acq3_data`` holds ``z[61]`` in place of ``z[63]``. The interface leaves
+  ``acqN_data`` open while ``acqN_valid`` is low, so the bench checks that it
+  holds but not what it holds.
+* Lane 97, bit 4 of the front-end flight count decrement stuck at 1. The count
+  never returns to zero, so the front-end gate of lane 0 stays open after its
+  first block. The framer of a disabled band flushes in every cycle and its FFT
+  is idle, so what changes is ``corr_data`` of a band that takes part in no
+  block, which the butterfly drops, and how full the elastic buffer of a
+  disabled band gets before it is enabled again. The latter can move the
+  block at which the band rejoins, within the bounds that the specification
+  allows.
+* Lane 107, the enable, timeout and word conditions of ``timeout_hit`` stuck at
+  1. An extra sticky error is set when a word arrives, or the band is disabled,
+  in exactly the cycle in which the idle count reaches 159. Words cross a
+  two-flop synchronizer, so the 160-cycle limit is not defined to the cycle at
+  the ports, and no run aims at it.
+
+One survivor has no run yet:
+
+* Lane 103, ``intact_push`` inverted as the write enable of the intact flags.
+  The flag of a block is then taken one cycle before its last FFT input, which
+  differs only when a link reset lands in exactly that cycle. The block then
+  comes out as taking part, with its last input sample zeroed. The resets run
+  resets each link 24 cycles into its block. A run that moves the link reset
+  across the 64 input cycles of a block would catch it.
+
+Mutants 97, 103 and 107 were not reproduced by hand; their effects above are
+read from the RTL.
 
 Scan
 ----

@@ -50,6 +50,7 @@ BLOCKS = 0x57
 FIGURE = 0x58
 LAST = 0x59
 NEXT = 0x5A
+STILL = 0x5B
 
 
 # command words
@@ -391,6 +392,7 @@ def resets():
     run.tables = [coef_table(run.rng), coef_table(run.rng)]
     before = run.new_version(0, 0b1000)
     after = run.new_version(1, 0b0001)
+    stalled = run.new_version(0, 0b0100)
 
     run.start()
     go = run.bring_up(run.tables[0], 0b1000)
@@ -428,13 +430,50 @@ def resets():
         run.allow(rejoin, rejoin + 1, after, [ALL & ~(1 << band), ALL])
         first = rejoin + 2
         k = first + 2
-    run.allow(first, k + 6, after, [ALL])
+    run.allow(first, k + 4, after, [ALL])
 
     run.wait_index(run.marker(k + 2))
     run.command(status_clear(0xF))
     run.op(WAIT_CYCLES, 8)
     run.watch(0x0F)
-    run.finish(run.marker(k + 6), 20)
+
+    # fclk of band 0 stops just after the edge of a marker sample, and a core
+    # reset follows while it is stopped; the samples captured before the stop
+    # must not reach the buffer when the clock returns, so band 0 rejoins with
+    # no alignment error
+    k += 6
+    run.allow(k - 1, k, after, [ALL, ALL & ~1])
+    run.wait_index(run.marker(k) + 1, late=1)
+    run.op(FCLK, 0, 0)
+    run.watch(0x00, 0x00, ready=0)
+    run.op(WAIT_CYCLES, 20)
+    run.op(CORE_RESET, 0)
+    run.op(QUIET, 1)
+    run.op(CONTIGUOUS, 2)
+    run.wait_index(run.marker(k) + 40)
+    go = run.bring_up(run.tables[0], 0b0100)
+    run.op(QUIET, 0)
+    run.op(VERSION, stalled)
+    run.op(MARK)
+    first = run.first_block(go)
+    run.op(NEXT, first + 1)
+
+    # band 0 has timed out by now; its error is cleared before the clock returns
+    clear = go + round(run.samples(200))
+    run.wait_index(clear)
+    run.command(status_clear(0x1))
+    run.op(WAIT_CYCLES, 8)
+    run.status(0x0E)
+    restart = run.midpoint_after(clear + run.samples(20))
+    run.wait_index(restart, late=12)
+    run.op(FCLK, 1, 0)
+    rejoin = run.first_block(restart)
+    run.allow(first, rejoin - 1, stalled, [ALL & ~1])
+    run.allow(rejoin, rejoin + 1, stalled, [ALL & ~1, ALL])
+    run.allow(rejoin + 2, rejoin + 8, stalled, [ALL])
+    run.wait_index(run.marker(rejoin + 4))
+    run.watch(0x0F)
+    run.finish(run.marker(rejoin + 8), rejoin - first + 4)
     return run
 
 
@@ -444,29 +483,37 @@ def stop():
     run.tables = [coef_table(run.rng)]
     version = run.new_version(0, 0b0010)
 
+    def halt(last):
+        run.wait_index(run.marker(last) + 80, late=4)
+        run.watch(0x00, 0x00)
+        run.command(control(ALL, 0b0010, 0))
+        run.op(WAIT_CYCLES, 600)
+        run.op(LAST, last)
+        run.op(QUIET, 1)
+        run.op(STILL, 1)
+        run.watch(0x00)
+
+    def resume(pause):
+        rise = run.midpoint_after(run.last_index + run.samples(pause))
+        run.wait_index(rise, late=12)
+        run.watch(0x00, 0x00, ready=0)
+        run.op(QUIET, 0)
+        run.op(STILL, 0)
+        run.op(CONTIGUOUS, 2)
+        run.command(control(ALL, 0b0010, 1))
+        return run.first_block(rise)
+
     run.start()
     go = run.bring_up(run.tables[0], 0b0010)
     run.op(CONTIGUOUS, 1)
     run.op(ALLOW, set_mask([ALL]))
 
     last = run.first_block(go) + 5
-    fall = run.marker(last) + 80
     run.allow(run.first_block(go), last + 1, version, [ALL])
-    run.wait_index(fall, late=4)
-    run.command(control(ALL, 0b0010, 0))
-    run.op(WAIT_CYCLES, 600)
-    run.op(LAST, last)
-    run.op(QUIET, 1)
-    run.watch(0x00)
+    halt(last)
 
-    rise = run.midpoint_after(fall + run.samples(1200))
-    run.wait_index(rise, late=12)
-    run.watch(0x00, 0x00, ready=0)
-    run.op(QUIET, 0)
-    run.op(CONTIGUOUS, 2)
+    first = resume(1200)
     run.op(MARK)
-    run.command(control(ALL, 0b0010, 1))
-    first = run.first_block(rise)
     run.op(NEXT, first + 1)
     run.allow(first, first + 6, version, [ALL])
     run.wait_index(run.marker(first + 6))
@@ -475,30 +522,30 @@ def stop():
     # three more stops with short pauses, each while a block enters the fft
     for _ in range(3):
         last = first + 7
-        fall = run.marker(last) + 80
         run.allow(first + 7, last + 1, version, [ALL])
-        run.wait_index(fall, late=4)
-        run.watch(0x00, 0x00)
-        run.command(control(ALL, 0b0010, 0))
-        run.op(WAIT_CYCLES, 600)
-        run.op(LAST, last)
-        run.op(QUIET, 1)
-        run.watch(0x00)
-
-        rise = run.midpoint_after(run.last_index + run.samples(620))
-        run.wait_index(rise, late=12)
-        run.watch(0x00, 0x00, ready=0)
-        run.op(QUIET, 0)
-        run.op(CONTIGUOUS, 2)
-        run.command(control(ALL, 0b0010, 1))
-        first = run.first_block(rise)
+        halt(last)
+        first = resume(620)
         run.op(NEXT, first + 1)
         run.allow(first, first + 6, version, [ALL])
         run.wait_index(run.marker(first + 4))
         run.watch(0x0F)
 
-    run.allow(first + 7, first + 12, version, [ALL])
-    run.finish(run.marker(first + 12), 18)
+    # one block alone between a rise and a stop, so that it reaches the back
+    # end with no block before it and long after run fell
+    last = first + 7
+    run.allow(first + 7, last + 1, version, [ALL])
+    halt(last)
+    first = resume(620)
+    run.op(NEXT, first)
+    run.allow(first, first, version, [ALL])
+    halt(first)
+
+    first = resume(620)
+    run.op(NEXT, first + 1)
+    run.allow(first, first + 12, version, [ALL])
+    run.wait_index(run.marker(first + 4))
+    run.watch(0x0F)
+    run.finish(run.marker(first + 12), 20)
     return run
 
 

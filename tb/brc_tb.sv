@@ -8,6 +8,7 @@ module brc_tb;
   localparam int SCRIPT_DEPTH = 16384;
   localparam int EXPECT_DEPTH = 262144;
   localparam int ERROR_LIMIT = 10;
+  localparam int DISCARD = 4;
 
   // script operations
   localparam logic [7:0] OP_END = 8'h00;
@@ -40,6 +41,7 @@ module brc_tb;
   localparam logic [7:0] OP_FIGURE = 8'h58;
   localparam logic [7:0] OP_LAST = 8'h59;
   localparam logic [7:0] OP_NEXT = 8'h5A;
+  localparam logic [7:0] OP_STILL = 8'h5B;
 
   // ports
   logic core_clk = 1'b0;
@@ -241,6 +243,9 @@ module brc_tb;
   longint last_start_cycle = -1000;
   real block_start_ns = 0.0;
   bit discard = 1'b0;
+  logic [BANDS*24-1:0] previous_data = '0;
+  longint last_valid_cycle = 0;
+  longint data_change_cycle = 0;
 
   // scenario rules
   int last_k = -1;
@@ -252,6 +257,7 @@ module brc_tb;
   logic [15:0] allowed_sets = 16'hFFFF;
   bit grow = 1'b0;
   bit quiet = 1'b0;
+  bit still = 1'b0;
   int spacing = 0;
   bit spacing_failed = 1'b0;
   int minimum_version = 0;
@@ -391,6 +397,19 @@ module brc_tb;
 
       if (!core_rst_n && cycle >= reset_assert_cycle + 4 && acq_valid != '0) begin
         fail("acq_valid high during core reset");
+      end
+
+      // once the last block has left, the gated back end holds acq_data
+      if ({acq_data[3], acq_data[2], acq_data[1], acq_data[0]} != previous_data) begin
+        data_change_cycle = cycle;
+        if (still) begin
+          fail("acq_data changed while no block is in flight and run is low");
+          still = 1'b0;
+        end
+      end
+      previous_data = {acq_data[3], acq_data[2], acq_data[1], acq_data[0]};
+      if (acq_valid == '1) begin
+        last_valid_cycle = cycle;
       end
 
       if (discard && acq_valid == '0) begin
@@ -560,6 +579,13 @@ module brc_tb;
         OP_ALLOW: allowed_sets = value[15:0];
         OP_GROW: grow = value[0];
         OP_QUIET: quiet = value[0];
+        OP_STILL: begin
+          if (value[0] && data_change_cycle > last_valid_cycle + DISCARD) begin
+            fail($sformatf("acq_data changed %0d cycles after the last valid cycle",
+                           data_change_cycle - last_valid_cycle));
+          end
+          still = value[0];
+        end
         OP_SPACING: spacing = int'(value);
         OP_VERSION: minimum_version = int'(value);
         OP_MARK: blocks_since_mark = 0;
