@@ -1,89 +1,120 @@
 # timing repair on extracted parasitics, after detailed routing
 source flow/common/open.tcl
-source flow/common/repair.tcl
 
 open_stage 5_2_droute
-set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # one extraction, read once for each corner as sign-off does
-proc read_extracted {stage} {
-  global build kit_dir
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $build/$stage.spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $build/$stage.spef
-  }
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/5_route.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/5_route.spef
 }
-
-proc placement_snapshot {} {
-  set snapshot {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $snapshot
-}
-
-read_extracted 5_route
 report_stage_timing 5_2_droute
 
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-  set block [ord::get_db_block]
-  set before [placement_snapshot]
+# The repair only swaps cells between threshold-voltage flavours, which share
+# footprint and pins, so every wire stays as routed. A reroute of the lane
+# after the repair ran into a whole new detailed route (runs/lane_eco.rst).
+# The global router is started only because the database's callbacks need it
+# when a cell changes its master.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+global_route -start_incremental
 
-  # Cells already placed stay where they are, so that detailed placement only
-  # moves what the repair adds or resizes and the rest of the routing holds.
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
+set hold_target 5.0
+set setup_target 0.0
+set slower {SL L L R}
+set faster {R L L SL}
+
+proc next_flavour {inst order} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour] || ![dict exists $order $flavour]} {
+    return ""
   }
+  set target [[ord::get_db] findMaster $stem[dict get $order $flavour]]
+  return [expr {$target eq "NULL" ? "" : $target}]
+}
 
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin
-  repair_hold
-  detailed_placement
-  foreach inst $held {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+proc swap_flavour {inst order} {
+  set target [next_flavour $inst $order]
+  if {$target eq ""} {
+    return ""
   }
+  $inst swapMaster $target
+  return [$target getName]
+}
 
-  # only the nets on added, resized or moved cells lose their wires
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
+# clock tree cells keep their flavour, so that skew stays as built
+proc data_cell {inst} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  return [expr {![string match clk* $name] && ![string match ICG* $master] && ![string match *capture_clock* $name]}]
+}
+
+# Each round takes every failing path and picks the one cell on it with the
+# most slack on the other side, then swaps the picked cells: slower for hold,
+# faster for setup. The paths are read before any swap, since a swap
+# invalidates them.
+proc flavour_rounds {delay target order other other_keep} {
+  set total 0
+  for {set round 0} {$round < 12} {incr round} {
+    set paths [find_timing_paths -path_delay $delay -slack_max $target -group_path_count 20000 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      break
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+    # the pins first: a slack query of the other kind invalidates the paths
+    set candidates {}
+    foreach path $paths {
+      set pins {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne "" && [get_property $pin direction] eq "output"} {
+          lappend pins [list $pin [sta::sta_to_db_inst $cell]]
+        }
+      }
+      lappend candidates $pins
+    }
+
+    set picked {}
+    foreach pins $candidates {
+      set best ""
+      set best_margin $other_keep
+      foreach entry $pins {
+        lassign $entry pin inst
+        if {![data_cell $inst] || [next_flavour $inst $order] eq ""} {
+          continue
+        }
+        set margin [get_property $pin $other]
+        if {$margin > $best_margin} {
+          set best $inst
+          set best_margin $margin
+        }
+      }
+      if {$best ne ""} {
+        dict set picked [$best getName] $best
       }
     }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set swapped 0
+    foreach inst [dict values $picked] {
+      if {[swap_flavour $inst $order] ne ""} {
+        incr swapped
+      }
+    }
+    puts "eco: $delay round $round, [llength $paths] paths under $target ps, $swapped cells swapped"
+    incr total $swapped
+    if {$swapped == 0} {
+      break
     }
   }
-  puts "eco: [dict size $touched] nets rerouted"
-
-  # The layer adjustments of the first global route leave no room for the
-  # rerouted nets in a full lane (GRT-0116), and the detailed router works
-  # to the real tracks.
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc [report_file 5_route drc] -verbose 1
-
-  read_extracted 5_route
+  return $total
 }
-report_stage_timing 5_route
 
+set setup_swaps [flavour_rounds max $setup_target $faster slack_min 15.0]
+set hold_swaps [flavour_rounds min $hold_target $slower slack_max 30.0]
+puts "eco: $setup_swaps cells made faster, $hold_swaps made slower"
+
+report_stage_timing 5_route
 report_design_size 5_route
 save_stage 5_route
