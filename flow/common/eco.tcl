@@ -112,7 +112,12 @@ proc flavour_rounds {delay target order other other_keep} {
 }
 
 set setup_swaps [flavour_rounds max $setup_target $faster slack_min 15.0]
+
+# hold with scan_en free, as in repair_hold, so that the scan links count too
+set_false_path -hold -from [get_ports scan_en]
+unset_case_analysis [get_ports scan_en]
 set hold_swaps [flavour_rounds min $hold_target $slower slack_max 30.0]
+set_case_analysis 0 [get_ports scan_en]
 puts "eco: $setup_swaps cells made faster, $hold_swaps made slower"
 
 report_stage_timing 5_route

@@ -1,0 +1,81 @@
+Lane, second pass
+=================
+
+The lane was rebuilt from synthesis (commit 52abbf8, ``make LEVEL=brc_lane
+THREADS=8 grt``, then ``THREADS=10 droute``) with three changes that the
+first pass's sign-off called for.
+
+- The elastic buffer picks its read row by a one-hot register kept beside the
+  read pointer (``read_select``), in place of a 64-way multiplexer on the
+  pointer bits. The pointer had fanned out to every row and set the lane's
+  worst path (-57.1 ps at sign-off, ``read_pointer[1]_reg`` into the framer's
+  queue). An assertion holds the register to the decoded pointer.
+- The scan chains run one serpentine per clock branch (clock root and clock
+  gate), start and end on rising-edge flops and take the falling-edge capture
+  flops together after the first branch; a lockup latch separates two
+  branches on one edge. Each chain ends in a port buffer after its output
+  gate.
+- Global placement takes its target density from the floorplan's
+  utilization plus three points (0.574 at the rough placement that orders the
+  chains), so that the cells spread over the whole core.
+
+Synthesis to global route
+-------------------------
+
+.. code-block:: text
+
+   Chip area for module '\brc_lane': 6969.167100          (7,438.9 in the first pass)
+   scan: chain 0 has 4319 flops in 69 branches, 66 lockup latches
+   scan: chain 1 has 4320 flops in 3 branches, 2 lockup latches
+   [INFO RSZ-0046] Found 552 endpoints with hold violations.   (clock-tree stage)
+   [INFO RSZ-0032] Inserted 1096 hold buffers.
+   [INFO RSZ-0032] Inserted 85 hold buffers.                   (global-route stage)
+
+The one-hot select cost less area than the multiplexer it replaced: the
+synthesised lane is 470 um2 (3.3 points of the core) smaller. The hold
+buffers at the clock-tree stage fell from 3,806 to 1,096. The worst hold
+miss before repair was a scan link from the receiver's capture flops into
+``adc_word[18]_reg`` (-98.6 ps): the capture flops get their own fclk branch
+only at the clock-tree stage, after the chains are stitched, so the
+stitching counts them in the main fclk branch. The global route left one
+gcell over capacity (capacity 17, usage 18, vertical, at 24.5, 100.3 um).
+
+================= ========== ========== ========== ==========
+figure            3_1_gplace 3_place    4_cts      5_1_grt
+================= ========== ========== ========== ==========
+WNS (ps)          -121.0     -6.74      -1.13      -10.33
+TNS (ps)          -20,177    -138.0     -1.1       -191.3
+hold WNS (ps)                -0.07      +8.63      +7.42
+utilization       57.7%      59.0%      61.8%      61.9%
+first pass        61.0%      59.1%      63.3%      63.7%
+================= ========== ========== ========== ==========
+
+Utilization is cells and taps over the core, fill and decap left out
+(``core_utilization``). At global route the worst setup paths are in the
+inverse FFT's arithmetic (``u_ifft.stage2[38]_reg``); the read pointer's
+path no longer shows, and the crossing from the elastic buffer's words into
+the framer's queue has 211 ps to spare.
+
+Detailed route
+--------------
+
+The first iteration on 10 threads left about as many violations as the
+first pass (12,775 against 13,020), again mostly M2 end-of-line keep-outs
+and rechecks at pin access; spreading the cells did not lighten the
+detailed route:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 12775.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Recheck             14   2603      0   1765      0    450      0     66      0      1
+   Short                0    660     20    175     10    202     19    101      3      7
+   eolKeepOut           0   3555      0    285      0    390      0     60      0      9
+   [INFO DRT-0267] cpu time = 04:20:34, elapsed time = 00:47:41, memory = 18260.91 (MB)
+
+The run was killed in its second iteration (``make: *** [Makefile:89:
+build/brc_lane/5_2_droute.odb] Killed``, 25 min into it, 21.6 GB) when a
+trial of the repair stage on the first pass's lane took the machine's memory
+past its 47 GB; that trial's reroute held 20 GB. The route was started again
+from the same global-route database on 13 threads, with nothing else of that
+size beside it.
