@@ -79,3 +79,15 @@ trial of the repair stage on the first pass's lane took the machine's memory
 past its 47 GB; that trial's reroute held 20 GB. The route was started again
 from the same global-route database on 13 threads, with nothing else of that
 size beside it.
+
+Pictures
+--------
+
+``doc/images/brc_lane_grt.png`` shows the lane at global route coloured by
+unit and ``doc/images/brc_lane_congestion.png`` its global-route usage
+(``scripts/layout_picture.py lane`` and ``congestion`` on
+``build/brc_lane/5_1_grt.odb``). The cells now cover the whole core. The
+busiest gcells (90 to 100% in the worse direction, 638 of 44,719, none over)
+lie over the elastic buffer in the north-west, whose 64 rows of 42 flops,
+their clock gates and the one-hot read tree share the area with the framer
+above them.
