@@ -63,3 +63,7 @@ set_false_path -hold -from $async_ports
 # scan_en is 0 in this mode, so the scan inputs reach no flop's state and are bounded like asynchronous inputs
 set_max_delay 941 -ignore_clock_latency -from $scan_inputs
 set_false_path -hold -from $scan_inputs
+
+# The lanes AND their scan outputs with test_mode, so in this mode the chain
+# links into the lockup latches are held low at the lane pins.
+set_case_analysis 0 [get_pins {u_lane*/scan_out[*]}]

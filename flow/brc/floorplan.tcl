@@ -351,12 +351,67 @@ foreach port $east_ports {
 scan_replace
 source flow/brc/pdn.tcl
 
+# The cell takes the free site nearest to x in the north strip row nearest
+# to y, with 1.3 um free on either side: repair resizes fixed cells too, and
+# upsized latches overlapped their neighbours.
+proc place_in_strip {inst x y} {
+  set block [ord::get_db_block]
+  set lane_top [[[$block findInst u_lane0] getBBox] yMax]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $lane_top} {
+      lappend rows [list [expr {abs([$box yMin] - $y)}] $row]
+    }
+  }
+  set row [lindex [lsort -integer -index 0 $rows] 0 1]
+  set box [$row getBBox]
+  set step [[$row getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set taken {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other isFixed] && $other ne $inst && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      lappend taken [list [$other_box xMin] [$other_box xMax]]
+    }
+  }
+  set start [expr {[$box xMin] + round(($x - $width / 2 - [$box xMin]) / double($step)) * $step}]
+  for {set offset 0} {$offset < 2000} {incr offset} {
+    foreach left [list [expr {$start + $offset * $step}] [expr {$start - $offset * $step}]] {
+      if {$left < [$box xMin] || $left + $width > [$box xMax]} {
+        continue
+      }
+      set free 1
+      foreach span $taken {
+        if {$left - [dbu 1.3] < [lindex $span 1] && $left + $width + [dbu 1.3] > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $left [$box yMin]
+        $inst setPlacementStatus FIRM
+        return
+      }
+    }
+  }
+  error "brc: no free site in [$row getName] near x [um $x] for [$inst getName]"
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Each top chain runs through its lane's chain and then through an eighth of
 # the top's flops, taken west to east from a rough placement.
 global_placement -skip_io -density $place_density
 set flops [lsort -integer -index 0 [lmap inst [scan_flops] {list [lindex [$inst getLocation] 0] $inst}]]
 set share [expr {int(ceil([llength $flops] / 8.0))}]
 set test_mode [net_of_port test_mode]
+set core_top [[$block getCoreArea] yMax]
+set row_step [dbu $row_height]
 for {set chain 0} {$chain < 8} {incr chain} {
   set lane_pin [[$block findInst u_lane[expr {$chain / 2}]] findITerm "scan_out\[[expr {$chain % 2}]\]"]
   set previous [$lane_pin getNet]
@@ -366,8 +421,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   set members [lmap entry [lrange $flops [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]] {lindex $entry 1}]
   set members [serpentine $members [expr {5.4 * [$block getDbUnitsPerMicron]}]]
+
+  # The lockup latch stands by the lane pin that feeds it, where the lane's
+  # clock trunk passes, so that its clock net stays short.
   set lane_clock [[[$block findInst u_lane[expr {$chain / 2}]] findITerm core_clk] getNet]
   set previous [lockup_latch scan_lockup_$chain $previous $lane_clock [lindex $members 0]]
+  set latch [$block findInst scan_lockup_$chain]
+  lassign [pin_center $lane_pin] pin_x
+  place_in_strip $latch $pin_x [expr {$core_top - 3 * $row_step}]
   foreach inst $members {
     set shift_in [$inst findITerm SI]
     if {[$shift_in getNet] ne "NULL"} {
@@ -377,19 +438,70 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # scan output held low outside test mode
+  # scan output held low outside test mode, through a port buffer under the port
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
   $port disconnect
   set output [odb::dbNet_create $block scan_out_$chain]
   $port connect $output
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
   set gate [odb::dbInst_create $block [$db findMaster [kit_cell AND2x2 [lindex $flavours 0]]] scan_out_gate_$chain]
   [$gate findITerm A] connect $test_mode
   [$gate findITerm B] connect $previous
-  [$gate findITerm Y] connect $output
+  [$gate findITerm Y] connect $gated
+  set buffer [odb::dbInst_create $block [$db findMaster [kit_cell BUFx4 R]] scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $output
+  place_in_strip $gate $pin_x [expr {$core_top - 2 * $row_step}]
+  place_in_strip $buffer $pin_x [expr {$core_top - $row_step}]
   remove_dead_driver $old
   puts "scan: chain $chain has [llength $members] top flops"
 }
+
+# test_mode buffers
+# test_mode is constant in both modes, so repair never sees its net. It runs
+# from a buffer under its port along the north strip each way, with a new
+# buffer wherever the next load is more than 50 um on. The clock mux, the
+# only load that placement moves, is placed under core_clk beside this port.
+set port_box [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set loads [lmap iterm [$test_mode getITerms] {
+  set inst [$iterm getInst]
+  list [expr {[$inst isFixed] ? [lindex [pin_center $iterm] 0] : $port_x}] $iterm
+}]
+set test_buffers 0
+proc test_mode_buffer {input x} {
+  global test_buffers core_top row_step db block
+  set inst [odb::dbInst_create $block [$db findMaster [kit_cell BUFx4 R]] test_mode_buffer_$test_buffers]
+  set output [odb::dbNet_create $block test_mode_$test_buffers]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  place_in_strip $inst $x [expr {$core_top - 3 * $row_step}]
+  incr test_buffers
+  return $output
+}
+set buffered [test_mode_buffer $test_mode $port_x]
+foreach side {west east} {
+  set net $buffered
+  set at $port_x
+  set order [lsort -integer -index 0 [lmap entry $loads {
+    set distance [expr {[lindex $entry 0] - $port_x}]
+    if {($side eq "west") != ($distance < 0)} {
+      continue
+    }
+    list [expr {abs($distance)}] [lindex $entry 1] [lindex $entry 0]
+  }]]
+  foreach entry $order {
+    lassign $entry - iterm x
+    if {abs($x - $at) > [dbu 50.0]} {
+      set net [test_mode_buffer $net $x]
+      set at $x
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "scan: test_mode through $test_buffers buffers"
 
 report_design_size 2_floorplan
 save_stage 2_floorplan
