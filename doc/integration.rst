@@ -284,11 +284,16 @@ the BUFx16f root buffer.
   core_clk pin, with the same number of BUFx12f buffers spaced evenly on
   each branch (4 at 60 um a stage). The nearer lanes 1 and 2 get delay cells
   ahead of their branch until their pins are within 12 ps of the outer lanes.
-- Register tree: built by the tree builder on the register net alone. Delay
-  cells (BUFx4) between the root and the tree then hold the tree back until
-  its median register is no earlier than 10 ps before the lane registers,
-  that is, the latest lane pin plus the lane's internal latency
-  (``max_clock_tree_path`` of core_clk in the slow view).
+- Register trees: the top's registers are split into ten groups, each with
+  a tree of its own under a tap of one shared delay chain, and each tap is
+  trimmed until its group sits 20 ps (within 15 ps) after the lanes' latest
+  register, that is, the latest lane pin plus the lane's internal latency
+  (``max_clock_tree_path`` of core_clk in the slow view). The clock mux goes
+  back under the pin once the tree builder has moved it. The budget is
+  derived in ``runs/top_test_and_trunk.rst``: 100 ps to the root, 140 ps of
+  trunk, 290 ps in the lane and a top register at most 30 ps before 595 ps.
+- Lockup latches: each lane's two lockup latches behind its scan_out pins
+  hang on a BUFx4 tapped from the nearest stage of that lane's trunk.
 - SRAM branches: one for each band's group of four and one for the two
   coefficient tables, down the spine and along the south strip, each padded
   with delay cells until its SRAMs are no earlier than 20 ps before the
@@ -612,11 +617,21 @@ Scan chains
 Top chain ``k`` enters lane ``k / 2`` at its chain ``k mod 2`` and leaves the
 lane's scan output into an eighth of the top's scan flops, which are split west
 to east after a rough placement in the floorplan stage and ordered in rows 5.4
-um high. A lockup latch (DLLx1, clocked by the net at the lane's core_clk
-pin) stands between the lane's scan output and the first top flop, because
-the two ends sit on different clock trees. The last flop drives
-``scan_out[k]`` through an AND gate with ``test_mode``. The synchronizer flops
-stay plain flops and end no chain.
+um high. A lockup latch stands between the lane's scan output and the first
+top flop, because the two ends sit on different clock trees. The latches,
+the AND gates with ``test_mode`` and a BUFx4 port buffer on every
+``scan_out[k]`` are fixed in the north strip by the lane pins that feed
+them, and ``test_mode`` is buffered along the strip. In functional mode the
+lanes' scan_out pins are held at 0 by case analysis, which the lanes' own AND
+with ``test_mode`` makes true.
+
+Inside a lane each chain runs one serpentine per clock branch (clock root
+and clock gate), starts and ends on rising-edge flops and takes the
+falling-edge capture flops together after its first branch. A lockup latch
+stands at every change of branch on one edge (66 in chain 0, 2 in chain 1).
+The falling-edge flop right after a rising-edge one takes its bit in the
+same shift cycle, so lane chain 0 shifts in one cycle fewer than it has
+flops. The synchronizer flops stay plain flops and end no chain.
 
 Lane outline
 ------------
