@@ -99,9 +99,14 @@ Open, with the figures in `signoff/pending`:
 - Lane detailed routing takes three and a half hours on 12 threads, mostly
   M2 end-of-line faults at pin access, also with the cells spread over the
   whole core.
-- Top: IR drop at the SRAMs (11 to 12%), the scan-out gates' slew and port
-  buffers, the lockup latches' inputs and clock, and the core_clk trunk, all
-  to be rebuilt on the second pass's lane views.
+- Top: IR drop at the SRAMs (11 to 12%) is not yet mended. The scan-out
+  strip, test_mode's buffers, the lockup latches' clock and the budgeted
+  core_clk trunk are in the flow (insertion 510.9 ps at the clock-tree stage,
+  an estimate, `runs/top_test_and_trunk.rst`), but the top has not been
+  routed with them; the latches' inputs in shift mode still need a lane arc,
+  and the butterfly inputs miss setup by 27.9 ps at the tree.
+- The ADC same-edge setup false path inside fclk has no proof yet
+  (`doc/specification.rst`, Timing exceptions).
 - Mutants: three survivors at each level, two of them equivalent with the
   reason given (`doc/verification.rst`).
 
