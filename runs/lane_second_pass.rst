@@ -91,3 +91,18 @@ busiest gcells (90 to 100% in the worse direction, 638 of 44,719, none over)
 lie over the elastic buffer in the north-west, whose 64 rows of 42 flops,
 their clock gates and the one-hot read tree share the area with the framer
 above them.
+
+The restarted route (13 threads) finished with no violation after seven
+iterations, in 2 h 43 min:
+
+.. code-block:: text
+
+   iteration   0      1      2      3    4    5    6
+   violations  12775  1723   1054   16   8    8    0
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 21:27:22, elapsed time = 02:42:56, memory = 21364.81 (MB), peak = 25649.06 (MB)
+   Total wire length = 249973 um   (M2 54,389; M3 105,283; M4 55,640; M5 30,023; M6 4,636)
+
+The routed lane (``5_2_droute``, 57,744 cells, 61.9% with taps) has not yet
+been through the repair stage, the final stage, its views or a sign-off
+run.

@@ -20,3 +20,12 @@ lane_signoff_first,brc_lane,signoff,-57.09,,-13.58,,,61877,8900.4,signoff_first_
 top_route_cts_views,brc,5_2_droute,,,,,9,,,top_route.rst
 top_final_cts_views,brc,6_final,-34.96,-344.9,3.38,,9,7918,63754.8,top_route.rst
 top_signoff_first,brc,signoff,-7.51,,-10.22,,,7918,63754.8,signoff_first_pass.rst
+lane_second_synthesis,brc_lane,synth,,,,,,,6969.2,lane_second_pass.rst
+lane_second_gplace,brc_lane,3_1_gplace,-121.02,-20177.2,,,,,,lane_second_pass.rst
+lane_second_place,brc_lane,3_place,-6.74,-138.0,-0.07,,,54811,8240.9,lane_second_pass.rst
+lane_second_cts,brc_lane,4_cts,-1.13,-1.1,8.63,,,57601,8638.3,lane_second_pass.rst
+lane_second_grt,brc_lane,5_1_grt,-10.33,-191.3,7.42,1,,57744,8650.7,lane_second_pass.rst
+lane_second_route_killed,brc_lane,5_2_droute,,,,,12775,,,lane_second_pass.rst
+lane_second_route,brc_lane,5_2_droute,,,,,0,57744,8650.7,lane_second_pass.rst
+lane_eco_reroute,brc_lane,5_route,,,,,533875,,,lane_eco.rst
+lane_eco_flavours,brc_lane,5_route,2.47,,-5.58,,,,,lane_eco.rst

@@ -19,9 +19,9 @@ decap left out).
 
 The design is **not signed off**. The first pass is routed at both levels,
 has a GDS and a full `signoff run` on record (`runs/signoff_first_pass.rst`);
-neither level passed. The second pass, which is in progress, rebuilds the
-lane with the fixes that sign-off called for (`runs/lane_second_pass.rst`),
-after which the top is to be built again on the routed lane's views. Every
+neither level passed. The second pass rebuilds the lane with the fixes that
+sign-off called for and has routed it (`runs/lane_second_pass.rst`); the top
+is to be built again on that lane's views. Every
 open item stands in `signoff/pending` with its figure.
 
 RTL freeze: the RTL is frozen at commit `4f9db92`. Two changes under `rtl/`
@@ -91,14 +91,15 @@ report (`doc/integration.rst`).
 
 Open, with the figures in `signoff/pending`:
 
-- The second pass of the lane is in detailed routing; its repair stage,
-  final stage, views and sign-off run follow, then the top on its views.
+- The second pass of the lane is routed with no violation
+  (`runs/lane_second_pass.rst`); its repair stage, final stage, views and
+  sign-off run follow, then the top on its views.
 - Lane utilization: 61.9% at global route against 58% at the final stage;
   the one-hot read select and the scan order took 1.8 points off the first
   pass, and the rest is listed (`runs/lane_second_pass.rst`).
-- Lane detailed routing takes three and a half hours on 12 threads, mostly
-  M2 end-of-line faults at pin access, also with the cells spread over the
-  whole core.
+- Lane detailed routing takes 2 h 43 min on 13 threads, mostly M2
+  end-of-line faults at pin access in its first iterations, also with the
+  cells spread over the whole core.
 - Top: IR drop at the SRAMs (11 to 12%) is not yet mended. The scan-out
   strip, test_mode's buffers, the lockup latches' clock and the budgeted
   core_clk trunk are in the flow (insertion 510.9 ps at the clock-tree stage,
