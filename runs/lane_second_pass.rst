@@ -106,3 +106,20 @@ iterations, in 2 h 43 min:
 The routed lane (``5_2_droute``, 57,744 cells, 61.9% with taps) has not yet
 been through the repair stage, the final stage, its views or a sign-off
 run.
+
+Repair stage
+------------
+
+``make LEVEL=brc_lane THREADS=12 route`` on the routed lane, with the
+extraction read for SS and FF (flow view, scan_en free for hold):
+
+.. code-block:: text
+
+   5_2_droute   wns max 0.00   worst slack max 14.45   worst slack min 4.55
+   eco: min round 0, 1 paths under 5.0 ps, 1 cells swapped
+   eco: 0 cells made faster, 1 made slower
+   5_route      wns max 0.00   worst slack max 14.45   worst slack min 5.29
+
+Setup is met with 14.5 ps to spare at SS and hold with 5.3 ps at FF, against
+-57.1 ps and -13.6 ps in the first pass's sign-off. These are the flow's
+figures; the final stage, the views and the sign-off run are still to come.

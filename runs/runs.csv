@@ -26,6 +26,7 @@ lane_second_place,brc_lane,3_place,-6.74,-138.0,-0.07,,,54811,8240.9,lane_second
 lane_second_cts,brc_lane,4_cts,-1.13,-1.1,8.63,,,57601,8638.3,lane_second_pass.rst
 lane_second_grt,brc_lane,5_1_grt,-10.33,-191.3,7.42,1,,57744,8650.7,lane_second_pass.rst
 lane_second_route_killed,brc_lane,5_2_droute,,,,,12775,,,lane_second_pass.rst
-lane_second_route,brc_lane,5_2_droute,,,,,0,57744,8650.7,lane_second_pass.rst
+lane_second_route,brc_lane,5_2_droute,14.45,0.0,4.55,,0,57744,8650.7,lane_second_pass.rst
+lane_second_repair,brc_lane,5_route,14.45,0.0,5.29,,0,57744,8650.7,lane_second_pass.rst
 lane_eco_reroute,brc_lane,5_route,,,,,533875,,,lane_eco.rst
 lane_eco_flavours,brc_lane,5_route,2.47,,-5.58,,,,,lane_eco.rst
