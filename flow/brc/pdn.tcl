@@ -21,10 +21,20 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] \
-  -pitch $bump_pitch -offset [expr {$first_column - $core_left}] -starts_with POWER
+
+# The band buffers draw about 5 mW each from 88 um2 along the south edge,
+# between bump columns, and their current spreads from the columns on M8
+# and M7. M8 is as dense as its widest strap allows. M7 keeps about a fifth
+# of its tracks for the top's routing.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.356 -pitch 1.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.04 -pitch 6.08 -offset 0.3
+
+# Each bump column is four 2 um M9 straps under the 16 um pad, because the
+# deck allows no M9 wider than 2 um.
+foreach net {VDD VSS} column [list $first_column [expr {$first_column + $bump_pitch / 2}]] {
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch $bump_pitch \
+    -offset [expr {$column - 6.0 - $core_left}] -nets [list $net $net $net $net]
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -38,9 +48,42 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name lanes -macro -cells brc_lane -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
-# SRAM supplies are M4 bars, reached by the core M5 straps
-define_pdn_grid -name srams -macro -cells {fakeram7_64x28 fakeram7_64x256} \
-  -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid srams -layers {M4 M5}
+# Band buffer supplies are M4 bars, which the core M5 straps cross only two
+# or three times a macro, so the buffers get dense M5 and M6 of their own.
+define_pdn_grid -name buffers -macro -cells fakeram7_64x28 -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid buffers -layer M5 -width 0.216 -spacing 0.144 -pitch 1.2 -offset 1.057
+add_pdn_stripe -grid buffers -layer M6 -width 0.288 -spacing 0.192 -pitch 0.96 -offset 0.2
+add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
+add_pdn_connect -grid buffers -layers {M6 M7} -cut_pitch 0.078
+
+# Coefficient tables keep to the core M5 straps: stripes of their own would
+# block the spine's command and status wires, which pass over them.
+define_pdn_grid -name tables -macro -cells fakeram7_64x256 -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid tables -layers {M4 M5}
+
+# Straps stay 0.2 um clear of the west and east sides of the PLL keep-out,
+# the M6 obstruction on the south edge. pdngen runs an M6 strap up to an
+# obstruction when an M7 strap crosses its edge, and the floorplan check
+# reads a strap's DEF path as reaching half its width beyond its end.
+set clearance [ord::microns_to_dbu 0.2]
+set margins {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "M6" || [$box yMin] != [$die_box yMin]} {
+    continue
+  }
+  foreach layer {M5 M6} {
+    lappend margins [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {[$box xMin] - $clearance}] [$box yMin] \
+      [expr {[$box xMax] + $clearance}] [$box yMax]]
+  }
+}
 
 pdngen
+
+foreach margin $margins {
+  odb::dbObstruction_destroy $margin
+}
