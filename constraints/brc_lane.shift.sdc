@@ -41,3 +41,8 @@ set_false_path -hold -from $async_ports
 # scan_en deselects for the whole shift, so their hold between the fclk and
 # core_clk trees is not judged in this mode (scripts/sync_cone_check).
 set_false_path -hold -to [get_cells *meta*_sync_reg]
+
+# The ADC ports reach only the capture flops' D inputs, which scan_en also
+# deselects for the whole shift (scripts/sync_cone_check --ports), so they
+# are not timed in this mode.
+set_false_path -from [get_ports {adc_data[*] adc_frame}]

@@ -411,8 +411,8 @@ inside one clock also needs a proof.
 ===================== ============== ============================================ ============================
 exception             applies to     reason                                       proof
 ===================== ============== ============================================ ============================
-ADC same-edge setup   func, both     a sample launched on one fclk edge is        none yet (inside fclk)
-                      levels         captured on the opposite edge, so setup
+ADC same-edge setup   func, both     a sample launched on one fclk edge is        testbench assertion
+                      levels         captured on the opposite edge, so setup      (``tb/brc_tb.sv``)
                                      from an edge to the same edge through the
                                      ADC ports is cut
 reset inputs          both modes,    max delay 941 ps and no hold, because the    not needed (unclocked ports)
@@ -428,6 +428,9 @@ first stages          shift, lane    no hold to ``*meta*_sync_reg``, because    
                       and flat top   these plain flops are outside every chain
                                      and what they capture reaches scan flops
                                      only at D, which scan_en deselects
+ADC ports in shift    shift, lane    not timed, because the ADC ports reach       ``scripts/sync_cone_check
+                      and flat top   only the capture flops' D inputs, which      --ports``
+                                     scan_en deselects
 ===================== ============== ============================================ ============================
 
 In shift mode scan_clk drives both the fclk and the core_clk trees, so a
@@ -440,8 +443,8 @@ sees each lane through its timing view. The top's own reset synchronizer
 
 ``scripts/sync_cone_check`` reads the lane's flat netlist with the pin
 directions and functions of the kit's Liberty files. From every
-``*meta*_sync_reg`` flop it follows the fan-out and judges every pin that the
-fan-out reaches:
+``*meta*_sync_reg`` flop, or with ``--ports`` from the input ports named, it
+follows the fan-out and judges every pin that the fan-out reaches:
 
 ================================== ============================================
 pin reached                        judgement

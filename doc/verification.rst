@@ -70,7 +70,17 @@ In every run:
 * ``cmd_ready`` and ``acqN_valid`` are low from the fourth cycle of a core
   reset, ``cmd_ready`` rises within 6 cycles of its release, and the word
   offered during the reset is accepted in that first cycle;
-* the script reaches its end before the watchdog time.
+* the script reaches its end before the watchdog time;
+* on every fclk edge of a band, the word on its ADC pins is the one launched
+  on the opposite edge half a period before, and every band is checked on both
+  edges at least once.
+
+The last item is the testbench assertion behind the same-edge setup exception
+at the ADC ports. It reads the pins rather than the capture flops, because the
+bench sees the design at its ports only, and ``adc_rx`` has no logic ahead of
+its flops. That the flops use these words is shown by the bit-exact block
+comparison. ``+adc_late`` makes the bench's ADC source one unit interval late,
+and ``tests/test_adc_capture.py`` runs it to show that the assertion fires.
 
 Checking starts four cycles into the first core reset, so no output is judged
 before the reset has acted. A block cut by a core reset is discarded. Scripts

@@ -126,6 +126,7 @@ module brc_tb;
     longint half_periods = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
+    adc_late = $test$plusargs("adc_late");
     forever begin
       half_periods++;
       #(half_periods * period_ns / 2.0 - $realtime);
@@ -151,6 +152,11 @@ module brc_tb;
   longint index_offset [BANDS] = '{default: 0};
   bit [BANDS-1:0] fclk_running = '1;
   longint sample_index [BANDS] = '{default: -1};
+  bit adc_late = 1'b0;
+
+  // words by launching edge, and the edge last driven on each fclk
+  logic [20:0] launched [BANDS][4];
+  longint fclk_edge [BANDS] = '{default: -1};
 
   task automatic drive_band(input int band);
     longint edge_number = 0;
@@ -161,6 +167,7 @@ module brc_tb;
     real origin;
     real edge_time;
     logic [20:0] sample;
+    logic [20:0] previous = '0;
     period = fclk_period_ns[band];
     unit_interval = period / 2.0 * (1.0 + drift_ppm[band] * 1.0e-6);
     origin = $realtime + fclk_phase_ns[band] + unit_interval;
@@ -179,15 +186,72 @@ module brc_tb;
       #(edge_time - unit_interval / 2.0 - $realtime);
       index = edge_number + index_offset[band];
       sample = (index >= 0 && index < adc_length) ? adc_memory[index + 1][21*band +: 21] : '0;
+      launched[band][(edge_number + 3) % 4] = sample;
+
+      // +adc_late makes a faulty source for the capture check, whose words reach
+      // the pins one unit interval late, after the edge meant to capture them
+      if (adc_late) begin
+        {sample, previous} = {previous, sample};
+      end
       adc_data[band] = sample[19:0];
       adc_frame[band] = sample[20];
       sample_index[band] = index;
 
       #(edge_time - $realtime);
       if (fclk_running[band]) begin
+        fclk_edge[band] = edge_number;
         fclk[band] = (edge_number % 2 == 0);
       end
       edge_number++;
+    end
+  endtask
+
+  // adc capture
+  // The same-edge setup exception at the ADC ports holds while each capture
+  // flop takes the word launched on the opposite edge half a period earlier.
+  // adc_rx has nothing ahead of its flops, so the pins on an edge show what
+  // they take. An edge after a stopped clock has no launching edge and is skipped.
+  longint capture_edge [BANDS] = '{default: -1};
+  int capture_checks [BANDS][2] = '{default: '{default: 0}};
+
+  task automatic check_capture(input int band);
+    longint number;
+    logic [20:0] pins;
+    logic [20:0] opposite;
+    logic [20:0] same;
+    string name;
+    string other;
+    number = fclk_edge[band];
+    pins = {adc_frame[band], adc_data[band]};
+    name = fclk[band] ? "rising" : "falling";
+    other = fclk[band] ? "falling" : "rising";
+    if (number >= 2 && capture_edge[band] == number - 1) begin
+      opposite = launched[band][(number - 1) % 4];
+      same = launched[band][(number - 2) % 4];
+      if (pins !== opposite) begin
+        fail($sformatf("adc capture band %0d %s edge %0d takes %h, not %h launched on the %s edge before%s",
+                       band, name, number, pins, opposite, other,
+                       pins === same ? $sformatf(" (it is the word of the %s edge a period earlier)", name) : ""));
+      end else if (opposite !== same) begin
+        capture_checks[band][fclk[band]]++;
+      end
+    end
+    capture_edge[band] = number;
+  endtask
+
+  for (genvar band = 0; band < BANDS; band++) begin : g_capture
+    always @(fclk[band]) begin
+      check_capture(band);
+    end
+  end
+
+  task automatic report_captures();
+    for (int band = 0; band < BANDS; band++) begin
+      $display("adc capture band %0d: %0d rising and %0d falling edges took the word of the opposite edge",
+               band, capture_checks[band][1], capture_checks[band][0]);
+      if (capture_checks[band][1] == 0 || capture_checks[band][0] == 0) begin
+        fail($sformatf("adc capture of band %0d never checked on both edges", band));
+      end
     end
   endtask
 
@@ -496,6 +560,7 @@ module brc_tb;
             $display("run ends inside an output block of %0d cycles", block_length);
           end
           $display("%0d blocks, %0d command words accepted", blocks, words_accepted);
+          report_captures();
           if (errors == 0) begin
             $display("BENCH PASS");
           end else begin

@@ -105,3 +105,28 @@ def test_unknown_cell_cannot_run(tmp_path):
 def test_missing_netlist_cannot_run(tmp_path):
     result = run_check(tmp_path / "absent.v")
     assert result.returncode == 2, result.stdout + result.stderr
+
+
+def run_ports(netlist, *patterns):
+    command = [sys.executable, str(CHECK), str(netlist), "--ports", *patterns]
+    for path in LIBERTY:
+        command += ["--liberty", str(path)]
+    return subprocess.run(command, capture_output=True, text=True, check=False, timeout=120)
+
+
+def test_port_reaching_only_data_inputs_passes():
+    result = run_ports(CASES / "good.v", "sample")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "SYNC-CONE PASS: 1 input ports reach 2 scan flops, only at D" in result.stdout
+
+
+def test_port_reaching_scan_input_fails():
+    result = run_ports(CASES / "good.v", "scan_in*")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAIL scan_in[0] reaches u_front.launch_reg/SI" in result.stdout
+
+
+def test_unmatched_port_pattern_fails():
+    result = run_ports(CASES / "good.v", "adc_data*")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "no input port matches adc_data*" in result.stdout
