@@ -7,7 +7,9 @@ FINAL_FROM ?= 5_route
 
 BUILD_DIR := build/$(LEVEL)
 RTL_FILES = $(shell scripts/rtl_files $(LEVEL))
-SDC_FILES = constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc
+# the stages read the functional constraints alone, and shift mode is judged by
+# sign-off and the constraint checks
+SDC_FILES = constraints/$(LEVEL).func.sdc
 
 export LEVEL THREADS BUILD_DIR RTL_FILES ABSTRACT_FROM FINAL_FROM
 
@@ -58,7 +60,7 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_1_grt.odb FORCE
 	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/route.tcl
 
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_2_droute.odb FORCE
-	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/repair.tcl flow/common/eco.tcl
+	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/repair.tcl flow/common/extract.tcl flow/common/eco.tcl
 
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE
 	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/final.tcl scripts/def_to_gds.py
@@ -88,8 +90,9 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.stamp
 $(BUILD_DIR)/5_2_droute.odb: $(BUILD_DIR)/route.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_2_droute.log flow/common/route.tcl
 
-# repair on extracted parasitics and the reroute of what it touched
+# flavour swaps on extracted parasitics, the extraction in a session of its own
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/eco.stamp
+	STAGE=5_2_droute $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_2_extract.log flow/common/extract.tcl
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_route.log flow/common/eco.tcl
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.stamp

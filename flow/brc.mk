@@ -6,7 +6,7 @@ TOP_RTL = $(filter-out rtl/brc_lane.sv,$(shell scripts/rtl_files brc))
 TOP_ENV = LEVEL=brc BUILD_DIR=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS)
 TOP_COMMON = flow/common/kit.tcl flow/brc/setup.tcl
 TOP_OPEN = $(TOP_COMMON) flow/common/open.tcl flow/common/report.tcl
-TOP_SDC = constraints/brc.func.sdc constraints/brc.shift.sdc
+TOP_SDC = constraints/brc.func.sdc
 LANE_ABSTRACT = $(LANE_VIEWS)/brc_lane.lef $(LANE_VIEWS)/brc_lane_SS.lib $(LANE_VIEWS)/brc_lane_FF.lib $(LANE_VIEWS)/brc_lane_TT.lib
 
 .PHONY: brc-synth brc-floorplan brc-gplace brc-place brc-cts brc-grt brc-route brc-final brc-check brc-check-ci brc-bumps
@@ -45,7 +45,7 @@ $(TOP_BUILD)/top_route.stamp: $(TOP_BUILD)/5_1_grt.odb FORCE
 	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/route.tcl
 
 $(TOP_BUILD)/top_eco.stamp: $(TOP_BUILD)/5_2_droute.odb FORCE
-	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/repair.tcl flow/common/eco.tcl
+	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/repair.tcl flow/common/extract.tcl flow/common/eco.tcl
 
 $(TOP_BUILD)/top_final.stamp: $(TOP_BUILD)/$(FINAL_FROM).odb FORCE
 	@scripts/content_stamp $@ $< $(LANE_VIEWS)/6_final.gds $(TOP_OPEN) $(TOP_SDC) flow/common/final.tcl scripts/def_to_gds.py
@@ -72,6 +72,7 @@ $(TOP_BUILD)/5_2_droute.odb: $(TOP_BUILD)/top_route.stamp
 	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_BUILD)/logs/5_2_droute.log flow/common/route.tcl
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/top_eco.stamp
+	$(TOP_ENV) STAGE=5_2_droute $(OPENROAD_RUN) -log $(TOP_BUILD)/logs/5_2_extract.log flow/common/extract.tcl
 	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_BUILD)/logs/5_route.log flow/common/eco.tcl
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/top_final.stamp

@@ -154,18 +154,30 @@ proc bisect {iterms limit} {
   return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $limit] [bisect [lrange $sorted $cut end] $limit]]
 }
 
+# The butterfly's input registers take groups of their own, which are clocked
+# later than the rest (see the targets below).
 set registers {}
+set butterfly_registers {}
 foreach iterm [$mux_net getITerms] {
-  if {[$iterm isInputSignal]} {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  if {[string match bfly_data* [[$iterm getInst] getName]]} {
+    lappend butterfly_registers $iterm
+  } else {
     lappend registers $iterm
   }
 }
 set taps {}
-foreach group [bisect $registers 100] {
+set butterfly_taps {}
+foreach group [concat [bisect $registers 100] [bisect $butterfly_registers 100]] {
   set index [llength $taps]
   set tap_net [new_buffer core_tap_$index $clock_root_buffer $mux_net [mean_location $group]]
   move_loads $group $tap_net
   lappend taps [list [$block findInst core_tap_$index] $group]
+  if {[string match bfly_data* [[[lindex $group 0] getInst] getName]]} {
+    lappend butterfly_taps core_tap_$index
+  }
 }
 
 set_wire_rc -clock -layer $clock_wire_layer
@@ -391,10 +403,14 @@ foreach lane $lanes {
 # group gets there, then each other group at its tap. The top's longest
 # paths run from the lanes' corr_data through the butterfly, so the target
 # lies 20 ps after the lanes' latest register: at that register they missed
-# by 39 ps after the tree, 20 ps later by 28 ps.
+# by 39 ps after the tree, 20 ps later by 28 ps. The butterfly's registers are
+# held back 50 ps more, which their paths into the lanes' bfly_data ports
+# (about 490 ps to spare at SS after the tree) can give, and which leaves the
+# latest register under the 595 ps insertion limit.
 set lane_earliest [lane_latency min]
 set lane_latest [lane_latency max]
 set target [expr {$lane_pins + $lane_latest + 20.0}]
+set butterfly_skew 50.0
 puts [format "clock: lane pins %.1f ps, lane registers %.1f to %.1f ps, top register target %.1f ps" \
   $lane_pins [expr {$lane_pins + $lane_earliest}] [expr {$lane_pins + $lane_latest}] $target]
 set latest_group {tcl::mathfunc::max {*}[lmap tap $::taps {group_median [lindex $tap 1]}]}
@@ -402,8 +418,9 @@ lassign [hold_back core_register_delay [list [$feed findITerm A]] $register_loca
 puts [format "clock: latest register group at %.1f ps after %d delay cells" $latest $padding]
 foreach tap $taps {
   lassign $tap inst group
+  set group_target [expr {[$inst getName] in $butterfly_taps ? $target + $butterfly_skew : $target}]
   lassign [hold_back [$inst getName]_pad [list [$inst findITerm A]] [$inst getLocation] \
-    [list group_median $group] [expr {$target - 12.0}]] latest padding
+    [list group_median $group] [expr {$group_target - 12.0}]] latest padding
   puts [format "clock: %s, %d registers, median %.1f ps after %d delay cells" [$inst getName] [llength $group] $latest $padding]
 }
 estimate_parasitics -placement

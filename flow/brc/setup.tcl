@@ -46,3 +46,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # repair
 set hold_margin 10
 set setup_margin 0
+
+# global route
+# With the second pass's lane abstract, a few gcells just inside the lanes'
+# edges stay one track over after the congestion iterations (capacity 0), so
+# global routing goes on with them and detailed routing judges them.
+set global_route_args {-allow_congestion}

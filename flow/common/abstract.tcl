@@ -19,6 +19,13 @@ read_db $build/$source.odb
 set ::timing_view 1
 set ::clock_tree_built [expr {$source ni {2_floorplan 3_1_gplace 3_place}}]
 read_constraints
+
+# The scan outputs are gated by test_mode and the scan flops take their scan
+# input only under scan_en, so both are left free here. The view then has the
+# core_clk to scan_out arcs by which the top times its lockup latches in shift
+# mode, where core_clk carries the scan clock.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
 if {[file exists $build/6_final.spef] && $source eq "6_final"} {
   read_spef -corner $view $build/6_final.spef
 } else {

@@ -6,11 +6,9 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
 
-# one extraction, read once for each corner as sign-off does
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/5_route.spef
+# one extraction (flow/common/extract.tcl), read once for each corner as sign-off does
 foreach corner {SS FF} {
-  read_spef -corner $corner $build/5_route.spef
+  read_spef -corner $corner $build/5_2_droute.spef
 }
 report_stage_timing 5_2_droute
 
@@ -113,12 +111,53 @@ proc flavour_rounds {delay target order other other_keep} {
 
 set setup_swaps [flavour_rounds max $setup_target $faster slack_min 15.0]
 
+# Sign-off's slew limit is below the kit's, so the drivers of pins over it
+# take the next faster flavour.
+set_max_transition 320 [current_design]
+proc slew_violators {} {
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  set count [sta::max_slew_violation_count]
+  if {$count > 0 && [llength $pins] == 0} {
+    error "eco: $count slew violations, and none read from the report"
+  }
+  return [lsort -unique $pins]
+}
+
+set slew_swaps 0
+for {set round 0} {$round < 4} {incr round} {
+  set swapped 0
+  set violators [slew_violators]
+  foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[data_cell $inst] && [swap_flavour $inst $faster] ne ""} {
+        incr swapped
+      }
+    }
+  }
+  puts "eco: slew round $round, [llength $violators] pins over 320 ps, $swapped drivers swapped"
+  incr slew_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+
 # hold with scan_en free, as in repair_hold, so that the scan links count too
 set_false_path -hold -from [get_ports scan_en]
 unset_case_analysis [get_ports scan_en]
 set hold_swaps [flavour_rounds min $hold_target $slower slack_max 30.0]
 set_case_analysis 0 [get_ports scan_en]
-puts "eco: $setup_swaps cells made faster, $hold_swaps made slower"
+puts "eco: $setup_swaps cells made faster for setup and $slew_swaps for slew, $hold_swaps made slower"
 
 report_stage_timing 5_route
 report_design_size 5_route

@@ -13,7 +13,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.2
-global_route -congestion_iterations 30 -congestion_report_file [report_file 5_1_grt congestion]
+if {![info exists global_route_args]} {
+  set global_route_args {}
+}
+global_route -congestion_iterations 30 -congestion_report_file [report_file 5_1_grt congestion] {*}$global_route_args
 estimate_parasitics -global_routing
 
 # repair against global-route parasitics, then reroute what moved
