@@ -106,8 +106,6 @@ Open, with the figures in `signoff/pending`:
   an estimate, `runs/top_test_and_trunk.rst`), but the top has not been
   routed with them; the latches' inputs in shift mode still need a lane arc,
   and the butterfly inputs miss setup by 27.9 ps at the tree.
-- The ADC same-edge setup false path inside fclk has no proof yet
-  (`doc/specification.rst`, Timing exceptions).
 - Mutants: three survivors at each level, two of them equivalent with the
   reason given (`doc/verification.rst`).
 
@@ -126,7 +124,7 @@ It runs the model and own checks (pytest), the bench, mutants, coverage and
 design checks of both levels, the lane's flow through global placement with its
 constraint checks, the early sign-off runs of both levels, the floorplan check
 and the scan shift simulation, in two tracks side by side (benches, and flow),
-each on half of `THREADS` (default 8).
+the benches on a third of `THREADS` (default 12) and the flow on the rest.
 
 The flow is driven by make, one level at a time:
 
