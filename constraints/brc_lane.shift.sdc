@@ -42,7 +42,8 @@ set_false_path -hold -from $async_ports
 # core_clk trees is not judged in this mode (scripts/sync_cone_check).
 set_false_path -hold -to [get_cells *meta*_sync_reg]
 
-# The ADC ports reach only the capture flops' D inputs, which scan_en also
-# deselects for the whole shift (scripts/sync_cone_check --ports), so they
-# are not timed in this mode.
-set_false_path -from [get_ports {adc_data[*] adc_frame}]
+# The functional inputs reach only scan flops' D inputs, which scan_en
+# deselects for the whole shift (scripts/sync_cone_check --ports: 195 ports,
+# 223 flops), so they are not timed in this mode.
+set functional_inputs [get_ports {adc_data[*] adc_frame core_srst_n lane_index[*] band_enable run block_start block_drop own_data[*] pair_data[*] own_flip pair_flip own_zero pair_zero coef_data[*] bfly_data[*] bfly_valid bfly_index[*]}]
+set_false_path -from $functional_inputs

@@ -428,9 +428,9 @@ first stages          shift, lane    no hold to ``*meta*_sync_reg``, because    
                       and flat top   these plain flops are outside every chain
                                      and what they capture reaches scan flops
                                      only at D, which scan_en deselects
-ADC ports in shift    shift, lane    not timed, because the ADC ports reach       ``scripts/sync_cone_check
-                      and flat top   only the capture flops' D inputs, which      --ports``
-                                     scan_en deselects
+functional inputs     shift, lane    not timed, because they reach only scan      ``sync_cone_check --ports``
+in shift              (ADC ports     flops' D inputs, which scan_en deselects     (``scripts/``)
+                      also at top)
 ===================== ============== ============================================ ============================
 
 In shift mode scan_clk drives both the fclk and the core_clk trees, so a

@@ -123,3 +123,73 @@ extraction read for SS and FF (flow view, scan_en free for hold):
 Setup is met with 14.5 ps to spare at SS and hold with 5.3 ps at FF, against
 -57.1 ps and -13.6 ps in the first pass's sign-off. These are the flow's
 figures; the final stage, the views and the sign-off run are still to come.
+
+Patches, slew and the final stage
+---------------------------------
+
+The first sign-off run of this lane (on the final stage of commit 096b425)
+failed routing on 14,462 M2 minimum-area and 3,571 corner-spacing faults,
+lvs and drc on 8 M2 wires missing from the GDS, and drc on 13,413 V1
+enclosures:
+
+.. code-block:: text
+
+   fail rules/Min_Area/M2: 14462 in .../routing/violations.txt
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   fail gds/wires: 8 wires, vias or pins of the database are missing from the GDS: on M2 at 98.616 2.205 um ...
+   fail rule/V1.M2.EN.2: 13413 of 'enclosure of V1 by M2 on one side : 5nm'
+
+The final stage already writes its database before extracting, but the repair
+stage extracted in the same session as the swaps and saved ``5_route.odb``
+after it, so the patches were gone before the final stage read it. The
+extraction now runs in a session of its own (``flow/common/extract.tcl``),
+which writes the SPEF and no database, and the repair stage reads that SPEF.
+
+The same run had one pin over the 320 ps slew limit
+(``u_fft.sample[0]_reg/D``, 336.6 ps, a NOR2x1 driving a long wire). The
+repair stage now also swaps the drivers of pins over that limit to the next
+faster flavour. The lane's views are now written with test_mode and scan_en
+free, so that they carry the core_clk to scan_out arcs that the top's lockup
+latches need in shift mode.
+
+.. code-block:: text
+
+   eco: slew round 0, 1 pins over 320 ps, 1 drivers swapped
+   eco: min round 0, 1 paths under 5.0 ps, 1 cells swapped
+   eco: 0 cells made faster for setup and 1 for slew, 1 made slower
+   6_final   cells 57744, area 8650.7 um2, utilization 61.5%, 61.9% with 1892 taps
+             wns max 0.00   worst slack max 14.45   worst slack min 5.29
+
+Sign-off run
+------------
+
+``signoff run signoff/brc_lane.toml -j 6 --record`` on that final stage (commit
+490a349, shift constraints of commit 457d03a):
+
+============ ===================== =====================================
+group        first pass            second pass
+============ ===================== =====================================
+routing      5 of 17, 18,000 faults all rules pass
+lvs          6 of 7 (8 wires)      all items pass
+drc          2 of 7                all judged rules pass (36 windows)
+electrical   11 of 14 (slew)       all items pass
+slack        func setup -57.1 ps,  func setup and hold met at SS, TT, FF;
+             hold -13.6 ps; shift  shift setup met; shift hold -32.0 ps
+             setup -330 ps         (scan_in[1] at the head of chain 1)
+ir           0.364 / 0.379%        passes
+exceptions   3 of 3                2 of 3 (see below)
+============ ===================== =====================================
+
+Equivalence, RTL match, gate simulation (18 of 18), bench (14 of 14),
+coverage, crossings, clocks, power and the grid pass on the new netlist.
+
+The shift hold miss is on scan_in[1] into the first flop of chain 1, which
+sits on the back clock gate's branch 37 ps after the mean clock arrival that
+the port's hold budget counts from. The flow repairs hold in functional mode,
+where scan_in is cut, so that flop got no hold buffer. Inputs such as
+lane_index and bfly_index missed shift hold too (-10.0 ps and less), but they
+reach only D inputs, and the shift constraints now leave every functional
+input untimed with ``scripts/sync_cone_check --ports`` as the proof (195 ports
+reach 223 scan flops, only at D). The exceptions check reported the earlier,
+ADC-only form of that false path as matching no path, although the run before
+it had failed shift setup on 21 of exactly those paths and this run passed.
