@@ -50,12 +50,12 @@ set_false_path -hold -from $async_ports
 # inputs, which scan_en deselects for the whole shift, so their hold between
 # the fclk and core_clk trees is not judged in this mode, as in the lane's own
 # constraints (scripts/sync_cone_check on the lane's netlist).
-if {[get_property [get_cells u_lane0] is_hierarchical]} {
-  set_false_path -hold -to [get_cells u_lane*/*meta*_sync_reg]
-}
-
+#
 # The ADC ports pass through the top to the lanes' ADC ports alone, which
 # reach only the capture flops' D inputs, deselected by scan_en for the whole
 # shift (scripts/sync_cone_check --ports on the lane), so they are not timed
-# in this mode.
-set_false_path -from [get_ports {adc0_data[*] adc0_frame adc1_data[*] adc1_frame adc2_data[*] adc2_frame adc3_data[*] adc3_frame}]
+# in this mode either. Through the lanes' views they reach no register here.
+if {[get_property [get_cells u_lane0] is_hierarchical]} {
+  set_false_path -hold -to [get_cells u_lane*/*meta*_sync_reg]
+  set_false_path -from [get_ports {adc0_data[*] adc0_frame adc1_data[*] adc1_frame adc2_data[*] adc2_frame adc3_data[*] adc3_frame}]
+}

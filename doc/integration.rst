@@ -407,8 +407,10 @@ set_max_delay of 941 ps with the clock latency ignored, and their hold checks
 are cut. In functional mode scan_in is bounded the same way, because the first
 flop of chain 0 is an fclk flop and scan_en holds its scan input off. In shift
 mode every port other than the clocks and resets takes 5,000 ps on either side
-of scan_clk. Note that the lane's timing views are written in functional mode,
-so they have no arcs at scan_in and scan_out.
+of scan_clk, and the functional inputs are not timed, because they reach only
+scan flops' D inputs. The lane's timing views are written from the functional
+constraints with test_mode and scan_en left free, so they carry the core_clk
+to scan_out arcs by which the top times its lockup latches in shift mode.
 
 Two recombiners on the ASIC
 ---------------------------
@@ -446,9 +448,8 @@ routing, and one Liberty view for each corner (``brc_lane_SS.lib``,
 same files to read the top's netlist and layout, in which ``brc_lane`` is a
 macro. The Liberty views describe the lane at its pins in functional mode: the
 arcs at its inputs and outputs, with the clock insertion to its registers, and
-no arcs at scan_in and scan_out. Timing with them covers the top's paths up to
-the lane's pins but no path inside a lane, and nothing in shift mode through a
-lane. ``scripts/flat_timing`` links the lane's netlist and parasitics into every
+the core_clk to scan_out arcs with test_mode and scan_en free. Timing with them
+covers the top's paths up to the lane's pins but no path inside a lane. ``scripts/flat_timing`` links the lane's netlist and parasitics into every
 lane instance for those paths.
 
 The abstract handed off is the file that the top was built on. ``make handoff``

@@ -192,4 +192,13 @@ reach only D inputs, and the shift constraints now leave every functional
 input untimed with ``scripts/sync_cone_check --ports`` as the proof (195 ports
 reach 223 scan flops, only at D). The exceptions check reported the earlier,
 ADC-only form of that false path as matching no path, although the run before
-it had failed shift setup on 21 of exactly those paths and this run passed.
+it had failed shift setup on 21 of exactly those paths and the run with it
+passed. The form that names every functional input passes that check (a third
+run, ``-j 5 --record``), which leaves the shift hold at scan_in[1] as the one
+failing item of the lane's sign-off:
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed
+           fail hold/shift/SS: -0.031956 ns (at least 0), scan_in[1] to u_ifft.u_stage8.delay[0][263]_reg/SI; 1 of 17212 endpoints miss
+           fail hold/shift/FF: -0.028238 ns (at least 0), scan_in[1] to u_ifft.u_stage8.delay[0][263]_reg/SI; 1 of 17212 endpoints miss
