@@ -24,9 +24,11 @@ repair_electrical
 remove_buffer_chains
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
-global_route -start_incremental
+# each call sets -allow_congestion anew, and without it the top's incremental
+# route after the repair kept rerouting its few capacity-0 gcells for 40 minutes
+global_route -start_incremental {*}$global_route_args
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental {*}$global_route_args
 estimate_parasitics -global_routing
 
 report_design_size 5_1_grt
