@@ -3,11 +3,14 @@ foreach mux {u_core_clock_mux.u_mux u_adc_clock_mux.u_mux} {
   replace_cell $mux AO22x2_ASAP7_75t_SL
 }
 
-# SLVT buffers, to bring the insertion delay toward 300 ps
+# SLVT buffers, to bring the insertion delay toward 300 ps; no dummy loads,
+# which held 85 um2 and left the latency range as it was (152.7 to 322.1 ps
+# with them, 150.9 to 320.5 ps without, runs/lane_utilization_attempt2.rst)
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
   -sink_clustering_enable \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 # The receiver's capture flops get a branch of their own at the root of the

@@ -16,3 +16,11 @@ set clock_wire_layer M5
 set place_density_margin 0.03
 set hold_margin 10
 set setup_margin 0
+
+# Area (runs/lane_utilization_attempt2.rst). The timing-driven rounds of global
+# placement weight nets and keep none of their own buffering (7,659 buffers,
+# 4.5 points of the core, when kept); the placement stage repairs failing
+# paths only. The electrical repair, nearly all of it on the scan_en tree,
+# builds from BUFx4f and smaller (401 BUFx16f before).
+set keep_resize_below_overflow 0
+set electrical_dont_use {BUFx5_* BUFx6f_* BUFx8_* BUFx10_* BUFx12_* BUFx12f_* BUFx16f_* BUFx24_*}

@@ -1,5 +1,6 @@
 # timing repair on extracted parasitics, after detailed routing
 source flow/common/open.tcl
+source flow/common/repair.tcl
 
 open_stage 5_2_droute
 set_propagated_clock [all_clocks]
@@ -155,7 +156,9 @@ for {set round 0} {$round < 4} {incr round} {
 # hold with scan_en free, as in repair_hold, so that the scan links count too
 set_false_path -hold -from [get_ports scan_en]
 unset_case_analysis [get_ports scan_en]
+time_scan_inputs
 set hold_swaps [flavour_rounds min $hold_target $slower slack_max 30.0]
+cut_scan_inputs
 set_case_analysis 0 [get_ports scan_en]
 puts "eco: $setup_swaps cells made faster for setup and $slew_swaps for slew, $hold_swaps made slower"
 

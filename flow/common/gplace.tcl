@@ -5,7 +5,12 @@ set_dont_use $dont_use
 
 buffer_ports
 
-global_placement -timing_driven -routability_driven -density [placement_density]
+# a level may set keep_resize_below_overflow (0: keep none of the timing-driven rounds' buffering)
+set gplace_args {}
+if {[info exists keep_resize_below_overflow]} {
+  lappend gplace_args -keep_resize_below_overflow $keep_resize_below_overflow
+}
+global_placement -timing_driven -routability_driven -density [placement_density] {*}$gplace_args
 estimate_parasitics -placement
 
 report_stage_timing 3_1_gplace

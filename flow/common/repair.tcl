@@ -1,7 +1,15 @@
 # scan_en is constant in every mode, which hides its net from repair, so it is freed for the electrical repair alone
+# electrical_dont_use, where a level sets it, bars cells (the largest buffers)
+# from this repair alone; the setup repair may use them again
 proc repair_electrical {} {
   unset_case_analysis [get_ports scan_en]
+  if {[info exists ::electrical_dont_use]} {
+    set_dont_use $::electrical_dont_use
+  }
   repair_design
+  if {[info exists ::electrical_dont_use]} {
+    unset_dont_use $::electrical_dont_use
+  }
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -45,12 +53,35 @@ proc remove_buffer_chains {} {
   puts "repair: [llength $chained] chained buffers removed"
 }
 
+# The functional constraints cut the scan inputs' hold, since scan_en is 0 in
+# that mode. In shift mode they carry each chain's first bit with a hold budget
+# of 0 from the mean clock arrival, so a chain head on a late branch of the tree
+# misses hold there (the second pass's lane: -32 ps at scan_in[1]). While hold is
+# repaired, they are timed as shift mode times them, and cut again after.
+proc time_scan_inputs {} {
+  set scan_inputs [get_ports -quiet {scan_in[*]}]
+  if {[llength $scan_inputs] == 0} {
+    return
+  }
+  unset_path_exceptions -hold -from $scan_inputs
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_inputs
+}
+
+proc cut_scan_inputs {} {
+  set scan_inputs [get_ports -quiet {scan_in[*]}]
+  if {[llength $scan_inputs] > 0} {
+    set_false_path -hold -from $scan_inputs
+  }
+}
+
 # Hold is repaired with scan_en free as well, so that the shift links between
 # flops on different branches of one tree get their delay cells. scan_en itself
 # is constant in every signed-off mode, so its own hold is left out.
 proc repair_hold {} {
   set_false_path -hold -from [get_ports scan_en]
   unset_case_analysis [get_ports scan_en]
+  time_scan_inputs
   repair_timing -hold -hold_margin $::hold_margin
+  cut_scan_inputs
   set_case_analysis 0 [get_ports scan_en]
 }
