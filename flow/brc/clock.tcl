@@ -403,14 +403,15 @@ foreach lane $lanes {
 # group gets there, then each other group at its tap. The top's longest
 # paths run from the lanes' corr_data through the butterfly, so the target
 # lies 20 ps after the lanes' latest register: at that register they missed
-# by 39 ps after the tree, 20 ps later by 28 ps. The butterfly's registers are
-# held back 50 ps more, which their paths into the lanes' bfly_data ports
-# (about 490 ps to spare at SS after the tree) can give, and which leaves the
-# latest register under the 595 ps insertion limit.
+# by 39 ps after the tree, 20 ps later by 28 ps. The butterfly's registers
+# keep groups of their own, with butterfly_skew as their extra delay. It is 0
+# since the butterfly's gates are mapped apart (flow/brc/synth.tcl); the 50 ps
+# tried before met the butterfly's setup but spread the chip's core_clk
+# arrivals over 127 ps against the 100 ps skew limit.
 set lane_earliest [lane_latency min]
 set lane_latest [lane_latency max]
 set target [expr {$lane_pins + $lane_latest + 20.0}]
-set butterfly_skew 50.0
+set butterfly_skew 0.0
 puts [format "clock: lane pins %.1f ps, lane registers %.1f to %.1f ps, top register target %.1f ps" \
   $lane_pins [expr {$lane_pins + $lane_earliest}] [expr {$lane_pins + $lane_latest}] $target]
 set latest_group {tcl::mathfunc::max {*}[lmap tap $::taps {group_median [lindex $tap 1]}]}

@@ -2,8 +2,8 @@ set design brc
 
 # synthesis
 set flavours {L R SL}
-# The butterfly sits between long channel wires, so its adders are mapped
-# for delay well under the period: at 600 ps it missed by 107 ps at global route.
+# ABC's delay target, well under the 941 ps period: the butterfly's paths run
+# between long channel wires to and from the lanes
 set synth_period 350
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFHQNx2* DFFHQNx3* DFFLQNx2* DFFLQNx3*}
 set max_slvt_share 0.32

@@ -31,20 +31,30 @@ hierarchy -check -top $design
 
 setattr -set keep 1 a:src=*brc_sync.sv* a:src=*brc_reset_sync.sv*
 
-# parallel-prefix carries, because ripple chains of MAJ cells left the butterfly 58 ps short after the clock tree
+# parallel-prefix carries for the butterfly's adders
 synth -flatten -top $design -booth -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
 yosys rename -wire -suffix _sync_reg a:keep
 yosys rename -wire -suffix _reg t:\$_*DFF*
 
-dfflibmap {*}$seq_args {*}$dont_use_args
-opt
-
 set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell [kit_cell BUFx2 $primary]"
 puts $constraints "set_load 3.9"
 close $constraints
+
+# ABC's default script rewrites the Kogge-Stone carries (dc2) into ripple
+# chains of MAJ cells, which left the butterfly 10.9 ps short at placement.
+# Its gates are mapped first, in a run of their own whose script keeps the
+# structure and maps for delay (+8.3 ps at placement, 115 um2 more).
+select -set butterfly a:src=*band_butterfly.sv* t:\$_*_ %i t:\$_*DFF* %d
+abc -D $synth_period {*}$lib_args {*}$dont_use_args -constr $build/abc.constr \
+  -script "+strash;&get,-n;&fraig,-x;&put;scorr;dretime;strash;&get,-n;&dch,-f;&nf;&put;buffer;upsize;dnsize;stime,-p" @butterfly
+opt -purge
+
+dfflibmap {*}$seq_args {*}$dont_use_args
+opt
+
 abc -D $synth_period {*}$lib_args {*}$dont_use_args -constr $build/abc.constr
 
 setundef -zero
