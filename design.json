@@ -109,7 +109,8 @@
    "+test=faults",
    "+test=skew",
    "+test=config",
-   "+test=overflow"
+   "+test=overflow",
+   "+test=sweep"
   ],
   "timescale": "1ns/1ps"
  },

@@ -86,7 +86,8 @@
    "+test=faults",
    "+test=skew",
    "+test=config",
-   "+test=overflow"
+   "+test=overflow",
+   "+test=sweep"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_lane0"

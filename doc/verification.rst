@@ -187,6 +187,20 @@ overflow         All fclk at 2.0 ns for 16 block advances, then at 2.151 ns, whi
                  sticky error is set, and each of its blocks takes part or reads
                  as zero. With fclk back at 2.666 ns and all bands enabled, every
                  band rejoins and matches the model.
+sweep            All fclk at 2.823 ns, exactly three core cycles, with phases that
+                 keep every fclk edge over 100 ps from a core_clk edge, so the
+                 timing repeats from block to block. In each of 20 rounds bands 0
+                 and 2 get a link reset in one block and bands 1 and 3 two blocks
+                 later, band b at input cycle ``46 - 16b + r`` of round ``r``.
+                 Input cycle 0 is the first FFT input of the block, which the run
+                 places 12 cycles after the sample that follows the block is
+                 sent, and the RTL meets that to the cycle. Together the bands
+                 move the reset one cycle at a time from two cycles before the
+                 first input to two after the last, band 0 from cycle 46 to 65.
+                 A block whose input the reset meets reads that band as zero, and
+                 each pair rejoins after its release at a midpoint. A block that
+                 no band starts does not come out, so blocks need not be
+                 contiguous.
 ================ ===================================================================
 
 Every run starts with the bring-up sequence (coefficients, control with
@@ -208,6 +222,8 @@ each outcome that it permits, within these bounds:
   latest;
 * a block that is streaming into the FFT when its band meets a marker fault may
   take part or read as zero;
+* a block whose band's link is reset in the last 8 cycles of its FFT input or
+  after it, as the sweep run places that input, may take part or read as zero;
 * a block started before a swap that disables its band may still take part;
 * while ``run`` is low every framer flushes, so every link bit of ``status``
   is low and no sticky error is set;
@@ -237,6 +253,11 @@ Known limits
   which fclk0 stops is still in the capture registers, which depends on band
   0's phase and offset. The run does not check that it is, so a change of
   either must be followed by a mutant run.
+* The sweep run catches lane mutant 103 only while band 0's reset meets input
+  cycle 62, so only while a block enters the FFT 12 cycles after the sample
+  that follows it is sent. The run does not check this, so a change of the
+  latency from the ADC pins to the FFT, or of the run's clocks and phases,
+  must be followed by a mutant run.
 * The sign-off crossing check does not judge Gray coding. The lane's unit
   bench ``tests/unit/lane_fifo_tb.sv`` checks that each pointer changes one
   bit at a time.
@@ -247,15 +268,15 @@ Mutants
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
 logic at each level. The lane's mutants are placed in ``u_lane0`` of the same
 bench. The runs ``signoff run signoff/brc_lane.toml --only bench,mutants`` and
-``signoff run signoff/brc.toml --only bench,mutants``, with the nine runs above,
+``signoff run signoff/brc.toml --only bench,mutants``, with the ten runs above,
 give:
 
 ===== ============ ============= ================ ==========
 level caught, all  caught,       proved           check time
                    control       equivalent
 ===== ============ ============= ================ ==========
-lane  30 of 30     17 of 20      3 and 1          457 s
-top   29 of 30     18 of 20      1 and 2          985 s
+lane  30 of 30     18 of 20      3 and 1          253 s
+top   29 of 30     18 of 20      1 and 2          671 s
 ===== ============ ============= ================ ==========
 
 Proved equivalent mutants are replaced by new draws and are not counted.
@@ -288,11 +309,17 @@ lane  95     bit 2 of the back-end tail decrement stuck at 0  caught by stop: th
 lane  102    ``timeout_hit`` stuck at 0 in the timeout flag   caught by resets: band 0 stays stopped after its
                                                               timeout, the idle count wraps, and the sticky
                                                               error returns 256 cycles later, after its clear
+lane  103    ``intact_push`` inverted as the write enable of  caught by sweep: the flag is taken one cycle
+             the intact flags                                 before the last FFT input, so when band 0's link
+                                                              reset meets input cycle 62 the block takes part
+                                                              with its last input sample zeroed
 ===== ====== ================================================ ==================================================
 
 The back-end tail only matters for a block that reaches the butterfly with no
 block before it still in the back end. In a stream of blocks the previous block
-holds the gate open, so every stop before the fifth hid lane mutant 95.
+holds the gate open, so every stop before the fifth hid lane mutant 95. Lane
+mutant 103 shows only when a link reset meets the one input cycle before the
+last, and the resets run, with its resets 24 cycles into a block, never does.
 
 Survivors
 ~~~~~~~~~
@@ -343,17 +370,8 @@ open, so the bench cannot check it:
   two-flop synchronizer, so the 160-cycle limit is not defined to the cycle at
   the ports, and no run aims at it.
 
-One survivor has no run yet:
-
-* Lane 103, ``intact_push`` inverted as the write enable of the intact flags.
-  The flag of a block is then taken one cycle before its last FFT input, which
-  differs only when a link reset lands in exactly that cycle. The block then
-  comes out as taking part, with its last input sample zeroed. The resets run
-  resets each link 24 cycles into its block. A run that moves the link reset
-  across the 64 input cycles of a block would catch it.
-
-Mutants 97, 103 and 107 were not reproduced by hand; their effects above are
-read from the RTL.
+Mutants 97 and 107 were not reproduced by hand; their effects above are read
+from the RTL.
 
 Scan
 ----
