@@ -48,6 +48,17 @@ set hold_margin 10
 set setup_margin 0
 
 # global route
+# The lane's reserves (M2 0.6, M3 0.45, 0.2 above) leave M6 one track over at
+# the edges of the spine's free column beside the coefficient tables. The
+# congestion iterations cannot clear it and push the lanes' north-edge status
+# nets out of the column, around lane 2 on M2 and M3. The top's cells fill
+# about a fifth of that column, so it keeps smaller reserves.
+set global_route_adjustments {M2 0.3 M3 0.2 M4-M7 0.1}
+
+# The incremental route after the repair gives back a few picoseconds of
+# setup, which a second pass takes up.
+set global_route_repair_passes 2
+
 # With the second pass's lane abstract, a few gcells just inside the lanes'
 # edges stay one track over after the congestion iterations (capacity 0), so
 # global routing goes on with them and detailed routing judges them.

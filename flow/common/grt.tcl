@@ -10,9 +10,12 @@ read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 # M2 carries the rails and most pin access, so global routing leaves room on
 # M2 and M3 and sends the longer nets up
-set_global_routing_layer_adjustment M2 0.6
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.2
+if {![info exists global_route_adjustments]} {
+  set global_route_adjustments [list M2 0.6 M3 0.45 M4-$max_routing_layer 0.2]
+}
+foreach {layers adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 if {![info exists global_route_args]} {
   set global_route_args {}
 }
@@ -22,14 +25,19 @@ estimate_parasitics -global_routing
 # repair against global-route parasitics, then reroute what moved
 repair_electrical
 remove_buffer_chains
-repair_timing -setup -setup_margin $setup_margin
-repair_hold
-# each call sets -allow_congestion anew, and without it the top's incremental
-# route after the repair kept rerouting its few capacity-0 gcells for 40 minutes
-global_route -start_incremental {*}$global_route_args
-detailed_placement
-global_route -end_incremental {*}$global_route_args
-estimate_parasitics -global_routing
+if {![info exists global_route_repair_passes]} {
+  set global_route_repair_passes 1
+}
+for {set pass 0} {$pass < $global_route_repair_passes} {incr pass} {
+  repair_timing -setup -setup_margin $setup_margin
+  repair_hold
+  # each call sets -allow_congestion anew, and without it the top's incremental
+  # route after the repair kept rerouting its few capacity-0 gcells for 40 minutes
+  global_route -start_incremental {*}$global_route_args
+  detailed_placement
+  global_route -end_incremental {*}$global_route_args
+  estimate_parasitics -global_routing
+}
 
 report_design_size 5_1_grt
 report_stage_timing 5_1_grt
