@@ -30,3 +30,19 @@ lane_second_route,brc_lane,5_2_droute,14.45,0.0,4.55,,0,57744,8650.7,lane_second
 lane_second_repair,brc_lane,5_route,14.45,0.0,5.29,,0,57744,8650.7,lane_second_pass.rst
 lane_eco_reroute,brc_lane,5_route,,,,,533875,,,lane_eco.rst
 lane_eco_flavours,brc_lane,5_route,2.47,,-5.58,,,,,lane_eco.rst
+lane_attempt2_grt,brc_lane,5_1_grt,-11.73,-198.0,6.69,3,,53002,8183.7,lane_utilization_attempt2.rst
+top_second_cts,brc,4_cts,-10.90,,,,,,,top_second_pass.rst
+top_second_grt,brc,5_1_grt,-38.33,-461.9,-11.98,,,8919,,top_second_pass.rst
+top_second_route_lost,brc,5_2_droute,,,,,2971,,,top_second_pass.rst
+top_early_cts,brc,4_cts,0.98,0.0,8.59,,,8904,63867.5,top_second_pass.rst
+top_early_grt,brc,5_1_grt,-471.14,-24701.3,-2.54,8,,9939,63952.8,top_second_pass.rst
+top_early_grt_reserves,brc,5_1_grt,0.19,0.0,10.38,0,,,,top_second_pass.rst
+lane_third_gplace,brc_lane,3_1_gplace,-237.93,-81935.9,-0.19,,,,,lane_third_pass.rst
+lane_third_place,brc_lane,3_place,-9.32,-170.4,-0.13,,,50626,7849.6,lane_third_pass.rst
+lane_third_cts,brc_lane,4_cts,0.27,0.0,7.98,,,52814,8165.9,lane_third_pass.rst
+lane_third_grt,brc_lane,5_1_grt,-11.73,-198.0,6.69,3,,53004,8183.9,lane_third_pass.rst
+lane_third_route,brc_lane,5_2_droute,-3.11,,4.09,,0,53004,8183.9,lane_third_pass.rst
+lane_third_final,brc_lane,6_final,0.78,0.0,5.22,,0,53004,8183.9,lane_third_pass.rst
+lane_third_signoff,brc_lane,signoff,0.78,,0.19,,0,53004,8183.9,lane_third_pass.rst
+top_third_cts,brc,4_cts,-10.36,-10.4,8.60,,,8905,63871.2,top_third_pass.rst
+top_third_grt,brc,5_1_grt,-47.15,-47.2,10.68,0,,9168,63897.5,top_third_pass.rst

@@ -7,16 +7,16 @@ brc,period_ns,0.941
 brc,setup_slack_ns,-0.007514
 brc,synth_cells,5065
 brc_lane,bench_capacity_gsps,3.7194
-brc_lane,cell_area_um2,8650.71
+brc_lane,cell_area_um2,8183.87
 brc_lane,core_area_um2,14066.3
 brc_lane,die_area_um2,14584.7
 brc_lane,excepted_endpoints,502
 brc_lane,exceptions,18
-brc_lane,hold_slack_ns,-0.031956
+brc_lane,hold_slack_ns,0.000194
 brc_lane,max_delays_ns,0.941
 brc_lane,period_ns,0.941
-brc_lane,power_mw,30.9386
-brc_lane,setup_slack_ns,0.014448
+brc_lane,power_mw,29.2635
+brc_lane,setup_slack_ns,0.000779
 brc_lane,synth_cells,48607
 brc_lane,timed_endpoints,34873
-brc_lane,wire_length_um,249974
+brc_lane,wire_length_um,282222
