@@ -46,3 +46,6 @@ lane_third_final,brc_lane,6_final,0.78,0.0,5.22,,0,53004,8183.9,lane_third_pass.
 lane_third_signoff,brc_lane,signoff,0.78,,0.19,,0,53004,8183.9,lane_third_pass.rst
 top_third_cts,brc,4_cts,-10.36,-10.4,8.60,,,8905,63871.2,top_third_pass.rst
 top_third_grt,brc,5_1_grt,-47.15,-47.2,10.68,0,,9168,63897.5,top_third_pass.rst
+lane_attempt3_cts,brc_lane,4_cts,-1.32,-1.4,8.05,,,,8011.6,lane_utilization_attempt3.rst
+lane_attempt3_grt,brc_lane,5_1_grt,-12.25,-268.7,4.04,10,,52989,8028.7,lane_utilization_attempt3.rst
+lane_attempt3_grt_80ps,brc_lane,5_1_grt,-11.99,-271.1,-8.77,5,,53008,8060.8,lane_utilization_attempt3.rst

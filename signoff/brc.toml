@@ -27,11 +27,13 @@ from = ["core_rst_n", "adc*_rst_n"]
 to = ["u_lane*.core_arst_n", "u_lane*.adc_rst_n"]
 reason = "the reset inputs go straight to each lane's own reset synchronizers, which the lane's sign-off checks as reset crossings"
 
+# the lanes' scan_out pins are timed from core_clk through the lanes' views,
+# so the links behind them to the lockup latches are no crossing
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["scan_in", "u_lane*.scan_out"]
-to = ["u_lane*.scan_in", "scan_lockup_*"]
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
 reason = "scan chain links, which carry data only in shift mode; scan_en holds them in functional mode"
 
 # scan is inserted after synthesis; functional mode holds scan_en low
