@@ -6,9 +6,10 @@ oscilloscope ASIC once for each input channel. It contains its four band
 lanes, each a placed copy of the hardened ``brc_lane``, and its 18 SRAMs. The
 chip supplies core_clk from its PLL, the forwarded ADC links of the channel's
 four bands on the south edge, and the command stream, the acquisition outputs
-and the test ports on the north edge. The design is not signed off: every miss
-of the first pass stands in ``signoff/pending``, and each figure below names
-the run that gave it (``runs/signoff_first_pass.rst`` unless stated).
+and the test ports on the north edge. The design is not signed off: the lane
+passes its sign-off run, and every miss of the top and of the own checks stands
+in ``signoff/pending``. Each figure below names the run that gave it
+(``runs/signoff_first_pass.rst`` unless stated).
 
 Floorplan
 ---------
@@ -455,12 +456,11 @@ lane instance for those paths.
 The abstract handed off is the file that the top was built on. ``make handoff``
 compares it with the hash that the top's floorplan stage recorded, and the lane
 layout with the one that the top's final stage merged into its GDS, and stops
-on a difference. On the first pass the top was built on the abstract of the
-lane's clock-tree database (``build/lane_views_cts``), which the sign-off
-command's macros check finds different from the routed lane's in 11 places and
-which left 18 shorts at the lane pin bands. Every figure of the top from that
-pass is an estimate, and the next pass builds the top on the routed lane's
-views.
+on a difference. The top of the third pass is built on the routed lane's
+abstract and Liberty views, and the sign-off command's macros check finds the
+abstract equal to the lane's final layout (``runs/top_third_pass.rst``). The
+first pass built the top on the lane's clock-tree abstract, which differed in
+11 places and left 18 shorts at the lane pin bands.
 
 Hand-off views
 --------------
@@ -524,15 +524,14 @@ reads the written files.
 ``make handoff-pins`` and ``make handoff-capture`` rewrite the pin tables of
 this document and ``runs/capture_report.rst`` from the same databases.
 
-On the first pass, ``make handoff LANE_VIEWS=build/lane_views_cts
-LANE_FINAL=build/lane_first`` wrote all 18 files in 6.5 minutes, most of it in
-the four constraint sessions. Read back by hand on the same netlists
-and parasitics, each written file gave the same worst slack, total negative
-slack and unconstrained endpoints as its source. With the routed lane's views
-(``LANE_VIEWS=build/lane_first``) the hand-off stops at the abstract, because
-the top was built on the clock-tree abstract. Compared in KLayout, the
-``brc_lane`` cell of the top's GDS holds the same instances and shapes as the
-lane's GDS, with 137 of the cells below it renamed by the merge.
+On the third pass, ``make handoff`` wrote all 18 files from the final
+databases of both levels and checked the abstract and the lane layout against
+the top's stage records. On the first pass, each written constraint file,
+read back by hand on the same netlists and parasitics, gave the same worst
+slack, total negative slack and unconstrained endpoints as its source; that
+comparison was not repeated on the third pass. Compared in KLayout on the first
+pass, the ``brc_lane`` cell of the top's GDS held the same instances and shapes
+as the lane's GDS, with 137 of the cells below it renamed by the merge.
 
 Capture report
 --------------
@@ -552,9 +551,10 @@ one flat session of the chip for each corner (``flow/common/flat.tcl``, as
 as ``scripts/targets`` does. It exits with 1 when a band misses its budget or
 window and with 2 when it cannot run, and then writes nothing.
 
-On the first pass every band meets both, with the widest spread 26.4 ps (band
-1, SS) and the least slack 430.1 ps for setup and 299.9 ps for hold, all of
-them estimates.
+On the third pass every band meets its window at both corners, with the least
+slack 387.6 ps for setup and 337.9 ps for hold. Band 1 spreads 30.2 ps at SS
+and misses the budget by 0.2 ps; the other bands spread at most 21.0 ps. On the
+first pass, built on clock-tree lane views, the widest spread was 26.4 ps.
 
 Top flow
 --------

@@ -49,3 +49,6 @@ top_third_grt,brc,5_1_grt,-47.15,-47.2,10.68,0,,9168,63897.5,top_third_pass.rst
 lane_attempt3_cts,brc_lane,4_cts,-1.32,-1.4,8.05,,,,8011.6,lane_utilization_attempt3.rst
 lane_attempt3_grt,brc_lane,5_1_grt,-12.25,-268.7,4.04,10,,52989,8028.7,lane_utilization_attempt3.rst
 lane_attempt3_grt_80ps,brc_lane,5_1_grt,-11.99,-271.1,-8.77,5,,53008,8060.8,lane_utilization_attempt3.rst
+top_third_route,brc,5_2_droute,-27.70,,0.76,,18,9168,63897.5,top_third_pass.rst
+top_third_final,brc,6_final,-5.96,-6.0,4.95,,18,9168,63897.5,top_third_pass.rst
+top_third_signoff,brc,signoff,-5.96,-6.0,4.9,,18,9146,,top_third_pass.rst

@@ -1,11 +1,18 @@
 name,figure,value
-brc,cell_area_um2,899.499
+brc,bench_capacity_gsps,3.7194
+brc,cell_area_um2,1042.16
 brc,core_area_um2,92732
 brc,die_area_um2,95255.9
-brc,hold_slack_ns,-0.010215
+brc,excepted_endpoints,98
+brc,exceptions,13
+brc,hold_slack_ns,0.004945
+brc,max_delays_ns,0.941
 brc,period_ns,0.941
-brc,setup_slack_ns,-0.007514
-brc,synth_cells,5065
+brc,power_mw,224.299
+brc,setup_slack_ns,-0.005962
+brc,synth_cells,5970
+brc,timed_endpoints,6504
+brc,wire_length_um,226103
 brc_lane,bench_capacity_gsps,3.7194
 brc_lane,cell_area_um2,8183.87
 brc_lane,core_area_um2,14066.3

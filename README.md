@@ -11,103 +11,100 @@ and the top `brc`, with 18 SRAMs.
 
 ![routed top](doc/images/brc_routed.png)
 
-The routed top of the first pass with its four routed lanes (R0, R0, MY, MY),
+The routed top of the third pass with its four routed lanes (R0, R0, MY, MY),
 cells coloured by unit, the coefficient tables in the spine, the band buffer
 SRAMs along the south edge, the hatched keep-out and the M7 straps
-(`scripts/layout_picture.py top` on the final DEFs of both levels, fill and
-decap left out).
+(`scripts/layout_picture.py top` on the final DEFs of both levels).
 
-The design is **not signed off**. The first pass is routed at both levels,
-has a GDS and a full `signoff run` on record (`runs/signoff_first_pass.rst`);
-neither level passed. The second pass rebuilds the lane with the fixes that
-sign-off called for and has routed it (`runs/lane_second_pass.rst`); the top
-is to be built again on that lane's views. Every
-open item stands in `signoff/pending` with its figure.
-
-RTL freeze: the RTL is frozen at commit `4f9db92`. Two changes under `rtl/`
-have been made since, each for a report:
+**Release 1.0 is not signed off.** The lane `brc_lane` is: its sign-off run
+gives SIGNOFF PASS (`runs/lane_third_pass.rst`). The top `brc`, built on that
+lane's final views, is routed, and its sign-off run gives SIGNOFF OPEN
+(`runs/top_third_pass.rst`): a setup miss of 5.96 ps, slew on one net and 18
+routing faults. These, the lane's utilization, flat timing and one band's
+capture spread stand in `signoff/pending` and under Open below. The databases
+of both levels were built with the flow of commit `9df78b5` (the lane at
+`00ea4c6`, whose stage commands are the same) from the RTL frozen at commit
+`4f9db92`, with two later RTL changes, each made for a report:
 
 | change | commit | reason |
 |---|---|---|
 | the bank assertion in `block_buffers` leaves out the edge at time 0 | `3447370` | it fired before reset had acted (`runs/signoff_logic_preview.rst`); synthesis ignores assertions |
-| the elastic buffer picks its read row by a one-hot register beside the read pointer | `52abbf8` | the pointer's fan-out to 64 rows set the lane's worst path, -57.1 ps at sign-off (`runs/signoff_first_pass.rst`); bench 14 of 14 and 17 of 17 again, gate simulation 18 of 18 on the new synthesis |
+| the elastic buffer picks its read row by a one-hot register beside the read pointer | `52abbf8` | the pointer's fan-out to 64 rows set the lane's worst path, -57.1 ps at sign-off (`runs/signoff_first_pass.rst`); bench, equivalence and gate simulation again in every later sign-off run |
 
 The floorplan fixes the die at 533.736 x 178.470 um (95,256 um2) and the lane
 at 112.536 x 129.600 um (14,585 um2); both stand as goals in the locked limits.
 
-Placed instances: the first pass places 266,170 instances without fill and
-decap, four lanes of 63,769 (61,877 cells and 1,892 taps), 7,896 cells and
-3,180 taps at the top and the 18 SRAMs, against an estimate of 133,000. The
-lane is twice its estimate of 30,000: each lane holds 8,600 scan flops, and
-the FFTs' and the correction's arithmetic maps to many small ASAP7 cells
-(50,257 cells at the first synthesis); the clock tree, the hold buffers and
-the timing repair add another 11,600. The top stays under its estimate of
-13,000.
+Placed instances: the third pass places 231,932 instances without fill and
+decap, four lanes of 54,896 (53,004 cells and 1,892 taps), 9,146 cells
+and 3,184 taps at the top and the 18 SRAMs, against an estimate of 133,000.
+The lane is nearly twice its estimate of 30,000: each lane holds 8,673 flops,
+all of them scan flops, and the FFTs' and the correction's arithmetic maps
+to many small ASAP7 cells (48,607 cells after synthesis); the clock tree,
+hold buffers and timing repair add another 4,400. The top stays under its
+estimate of 13,000.
 
 ## Targets and results
 
 Figures come from the runs named, at SS (0.63 V, 100 C) with 5% OCV and
-30 ps setup uncertainty unless stated; the sign-off figures are from the runs
-of `runs/signoff_first_pass.rst` (commits fd23364 and 8cf02f5 for the
-databases). Figures on paths through the SRAMs rest on their typical-only
-view, and top figures from the lane's clock-tree views are estimates.
+30 ps setup uncertainty unless stated. Sign-off figures are those of the
+third pass (`runs/lane_third_pass.rst`, `runs/top_third_pass.rst`). Figures
+on paths through the SRAMs rest on their typical-only view and are
+estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| capacity | 3.718 GS/s | 3.7194 GS/s | bench `test=capacity` |
-| bench runs, RTL and gates | all pass | lane 14 of 14, top 17 of 17; gatesim 18 of 18 at both | `signoff run` (first pass), bench again at `52abbf8` |
-| coverage, lines and branches | 90% | 99.4%, 98.5% (top); 3 of 3 items at both | `signoff run` |
-| mutants caught, all and control | 85%, 70% | lane 30 of 30 and 17 of 20, top 29 of 30 and 18 of 20 | `--only bench,mutants` at `ab1a7fa` (`doc/verification.rst`) |
-| equivalence, RTL match, crossings | pass | pass at both levels (first pass); crossings 6 of 6 at `52abbf8` | `signoff run` |
-| lane cells (synthesis) | 60,000 (30,000 estimated) | 50,257 (first pass) | `runs/lane_route.rst` |
-| top cells (final, without lanes) | 26,000 (13,000 estimated) | 7,918 | `runs/top_route.rst` |
-| lane setup and hold, SS/FF | met | setup -57.1 ps (4 endpoints), hold -13.6 ps (56) (first pass) | `signoff run` slack |
-| top setup and hold, SS/FF | met | setup -7.5 ps (1), hold -10.2 ps (6, estimate) | `signoff run` slack |
-| shift mode | met | lane setup -330 ps at the chain's first flop; hold -20.5 ps (first pass) | `signoff run` slack |
-| flat timing, both modes, SS and FF | met | func setup -59.6 ps, hold -14.6 ps; shift setup -441.6 ps, hold -80.5 ps | `scripts/flat_timing` |
-| lane utilization | at most 58% (final) | 63.7% (first pass), 61.9% at the second pass's global route | `scripts/targets`, `runs/lane_second_pass.rst` |
-| channels between lanes | at most 12 um | 11.88 um | `doc/integration.rst` |
-| SLVT share | at most 32% | lane 8.5%, top 12.2% (final) | `scripts/targets` |
-| core_clk insertion | at most 595 ps | 601.6 ps at SS (top register), 368.7 ps at FF | `scripts/targets` |
-| core_clk skew | 100 ps, 80 ps in a lane | 98.1 ps chip, 27.8 ps in each lane (SS) | `scripts/targets` |
-| fclk insertion and skew | 200 ps; 25 ps | 168.3 to 195.2 ps; 12.6 to 18.5 ps over each band's 42 capture flops | `scripts/targets` |
-| per-lane capture | within 30 ps of the band median, window met | spread at most 26.4 ps (band 1, SS); windows met at SS and FF (estimate, clock-tree lane views) | `scripts/capture_report`, `runs/capture_report.rst` |
-| scan shift through every chain | every chain | 10 of 10 on the final netlists (first pass); 10 of 10 on the second pass's placed lane | `scripts/scan_shift_check` |
+| capacity | 3.718 GS/s | 3.7194 GS/s | bench `test=capacity` in both sign-off runs |
+| bench runs, RTL and gates | all pass | lane 15 of 15, top 18 of 18; gate simulation 20 of 20 at both | `signoff run` (third pass) |
+| coverage, lines and branches | 90% | lane 99.1%, 98.7%; top 99.4%, 98.5% | `signoff run` |
+| mutants caught, all and control | 85%, 70% | lane 30 of 30 and 18 of 20, top 29 of 30 and 18 of 20 | `--only bench,mutants` with the sweep run (`doc/verification.rst`) |
+| equivalence, RTL match, crossings | pass | pass at both levels | `signoff run` |
+| lane cells (synthesis) | 60,000 (30,000 estimated) | 48,607 | `runs/lane_third_pass.rst` |
+| top cells (final, without lanes, SRAMs and taps) | 26,000 (13,000 estimated) | 9,146 | `runs/top_third_pass.rst` |
+| lane setup and hold, SS/FF | met | setup +0.78 ps, hold +5.2 ps (func), +0.19 ps (shift) | lane `signoff run` slack |
+| top setup and hold, SS/FF | met | setup -5.96 ps (1 of 3,177 endpoints), hold +4.9 ps | top `signoff run` slack |
+| flat timing, both modes, SS and FF | met | func SS setup -99.4 ps (30), hold -3.0 ps (1); func FF hold -2.5 ps (12); shift met | `scripts/flat_timing` |
+| lane utilization | at most 58% (final) | 58.6%; 57.5% at global route in the third attempt's trial | `scripts/targets`, `runs/lane_utilization_attempt3.rst` |
+| channels between lanes | at most 12 um | 11.88 um | `scripts/targets` |
+| SLVT share | at most 32% | lane 16.4%, top 19.5% | `scripts/targets` |
+| core_clk insertion | at most 595 ps | 545.4 ps at SS, 344.9 ps at FF | `scripts/targets` |
+| core_clk skew | 100 ps, 80 ps in a lane | 60.7 ps chip, 28.3 ps in each lane (SS) | `scripts/targets` |
+| fclk insertion and skew | 200 ps; 25 ps | 154.1 to 185.0 ps; 14.7 to 19.6 ps over each band's 42 capture flops | `scripts/targets` |
+| per-lane capture | within 30 ps of the band median, window met | band 1 spreads 30.2 ps at SS, the rest at most 21.0 ps; windows met at SS and FF | `make handoff-capture`, `runs/capture_report.rst` |
+| scan shift through every chain | every chain | 10 of 10 on the final netlists | `scripts/scan_shift_check` |
 | no control output unknown after reset | none | none in 541 cycles | `scripts/reset_x_check` |
-| static IR drop | 1.0% lane, 1.5% top; 2.5% summed | lane passes (0.364%, 0.379%); top 11.2% VDD, 12.3% VSS; sum 11.52%, 12.72% | `signoff run` ir, `scripts/targets` |
-| routing, DRC, LVS | clean | fail at both levels (missing patches; top shorts) (first pass) | `signoff run` |
+| static IR drop | 1.0% lane, 1.5% top; 2.5% summed | lane 0.333% VDD, 0.351% VSS; top 1.343% VDD, 1.340% VSS; summed 1.68% and 1.69% | `signoff run` ir, `scripts/targets --only ir` |
+| routing, DRC, LVS | clean | lane clean; top LVS clean, 18 M5 routing faults at the lanes' north pins, DRC clean (258 rules) | `signoff run` |
 
-## Status
+## Open
 
-Closed: specification and interface, bit-exact model, full-size RTL of both
-levels and its freeze, the testbench with coverage in CI, the four-state reset
-simulation, scan with lockup latches and its shift simulation, constraints for
-both modes at both levels with a proof script for the shift-mode exception at
-the synchronizers (`scripts/sync_cone_check`), the clock-domain crossings and
-inserted scan listed for sign-off, the flow to GDS at both levels with a
-repair stage after routing, the floorplan check, flat timing, target scripts,
-hand-off views (`make handoff`), pin-order tables and the per-lane capture
-report (`doc/integration.rst`).
+Each item stands in `signoff/pending` with its figure; the run records
+give the cause.
 
-Open, with the figures in `signoff/pending`:
-
-- The second pass of the lane is routed with no violation
-  (`runs/lane_second_pass.rst`); its repair stage, final stage, views and
-  sign-off run follow, then the top on its views.
-- Lane utilization: 61.9% at global route against 58% at the final stage;
-  the one-hot read select and the scan order took 1.8 points off the first
-  pass, and the rest is listed (`runs/lane_second_pass.rst`).
-- Lane detailed routing takes 2 h 43 min on 13 threads, mostly M2
-  end-of-line faults at pin access in its first iterations, also with the
-  cells spread over the whole core.
-- Top: IR drop at the SRAMs (11 to 12%) is not yet mended. The scan-out
-  strip, test_mode's buffers, the lockup latches' clock and the budgeted
-  core_clk trunk are in the flow (insertion 510.9 ps at the clock-tree stage,
-  an estimate, `runs/top_test_and_trunk.rst`), but the top has not been
-  routed with them; the latches' inputs in shift mode still need a lane arc,
-  and the butterfly inputs miss setup by 27.9 ps at the tree.
-- Mutants: three survivors at each level, two of them equivalent with the
-  reason given (`doc/verification.rst`).
+- Top setup: -5.96 ps at `bfly_data[141]_reg`, which the top's scan chain
+  joins to lane 3's lockup latch in the north margin, so placement put it
+  250 um from the butterfly (`runs/top_third_pass.rst`). The chain order at
+  the top must keep scan from moving a functional register.
+- Top slew: 56 pins over 320 ps, 50 of them on one butterfly net of 108
+  pins behind one BUFx10, judged under the limit at global route. The repair
+  after routing swaps flavours only.
+- Top routing: 18 M5 faults where the top's wires end at the lanes'
+  north-edge pins; detailed routing kept them from its sixth iteration on.
+- Flat timing: func SS setup -99.4 ps on the table select into lane 3's
+  coefficient registers (200 um of wire into three hold buffers at the
+  lane's port, which the lane's views read as met), hold -3.0 ps at SS and
+  -2.5 ps at FF.
+- Lane utilization: 58.6% against 58% after three attempts; the third
+  (XOR2 and XNOR2 of drive xp5) reads 57.5% at global route in a trial that
+  is not yet routed (`runs/lane_utilization_attempt3.rst`).
+- Per-lane capture: band 1 spreads 30.2 ps at SS against 30 ps.
+- Mutants: three survivors at the top and two in the lane, each with its
+  reason in `doc/verification.rst`.
+- The top's sign-off run gives SIGNOFF OPEN (26 passed; open: routing,
+  slack, electrical), and its release run SIGNOFF FAIL on the same three
+  (`runs/release_1_0.rst`).
+- CI: two trials on a clean clone took 17 min 33 s (THREADS=8) and 20 min
+  39 s (THREADS=6), each while place-and-route or sign-off runs shared the
+  machine, against the aim of 20 minutes; it has not been timed alone.
 
 ## Using it
 
