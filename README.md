@@ -102,9 +102,6 @@ give the cause.
 - The top's sign-off run gives SIGNOFF OPEN (26 passed; open: routing,
   slack, electrical), and its release run SIGNOFF FAIL on the same three
   (`runs/release_1_0.rst`).
-- CI: two trials on a clean clone took 17 min 33 s (THREADS=8) and 20 min
-  39 s (THREADS=6), each while place-and-route or sign-off runs shared the
-  machine, against the aim of 20 minutes; it has not been timed alone.
 
 ## Using it
 
@@ -122,6 +119,8 @@ design checks of both levels, the lane's flow through global placement with its
 constraint checks, the early sign-off runs of both levels, the floorplan check
 and the scan shift simulation, in two tracks side by side (benches, and flow),
 the benches on a third of `THREADS` (default 12) and the flow on the rest.
+On a clean clone of commit 8152b45 with the machine otherwise idle it passed
+all 11 steps in 14 min 15 s.
 
 The flow is driven by make, one level at a time:
 
