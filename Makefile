@@ -45,7 +45,7 @@ $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
 	@scripts/content_stamp $@ $< $(OPEN) flow/common/floorplan.tcl flow/common/scan.tcl flow/common/pdn.tcl flow/$(LEVEL)/floorplan.tcl
 
 $(BUILD_DIR)/gplace.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
-	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/gplace.tcl
+	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/gplace.tcl $(wildcard flow/$(LEVEL)/gplace.tcl)
 
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/3_1_gplace.odb FORCE
 	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/repair.tcl flow/common/place.tcl

@@ -429,6 +429,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set latch [$block findInst scan_lockup_$chain]
   lassign [pin_center $lane_pin] pin_x
   place_in_strip $latch $pin_x [expr {$core_top - 3 * $row_step}]
+  # The chain's first top flop takes its scan input from a net without a
+  # driver, scan_head_N, until global placement has placed it by its logic
+  # (flow/brc/gplace.tcl links it to the latch then). Linked here, the wire
+  # to the latch pulled that flop into the north strip, 250 um from its
+  # logic (bfly_data[141]_reg, -5.96 ps, runs/top_third_pass.rst).
+  set previous [odb::dbNet_create $block scan_head_$chain]
   foreach inst $members {
     set shift_in [$inst findITerm SI]
     if {[$shift_in getNet] ne "NULL"} {

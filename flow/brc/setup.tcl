@@ -44,8 +44,15 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 
 # repair
-set hold_margin 10
+# Flat timing read hold 2.5 ps worse than the top on the lane's views (at FF,
+# ports to top registers and lane outputs into the SRAMs, runs/top_third_pass.rst):
+# the port budgets follow the mean clock arrival, which moves once the lanes'
+# flops are counted.
+set hold_margin 20
 set setup_margin 0
+# The electrical repair keeps a quarter of each slew limit free: a net of 108
+# pins behind a BUFx10 passed at global route and reached 0.39 ns routed.
+set slew_margin 25
 
 # global route
 # The lane's reserves (M2 0.6, M3 0.45, 0.2 above) leave M6 one track over at

@@ -53,4 +53,9 @@ foreach port [get_ports *] {
   }
 }
 set_io_pin_constraint -pin_names $north_pins -region top:*
+# The north pins are as long as the south ones. At 84 nm (the placer's
+# default), the top's wire end on a pin and the lane's own M5 wire that ends
+# inside it broke the end-of-line keep-out in the top's route (18 faults, two
+# pins a lane, runs/top_third_pass.rst).
+set_pin_length -ver_length 0.24
 set pin_args {-hor_layers M4 -ver_layers M5 -min_distance 0.096}

@@ -24,3 +24,15 @@ set setup_margin 0
 # builds from BUFx4f and smaller (401 BUFx16f before).
 set keep_resize_below_overflow 0
 set electrical_dont_use {BUFx5_* BUFx6f_* BUFx8_* BUFx10_* BUFx12_* BUFx12f_* BUFx16f_* BUFx24_*}
+
+# The XOR2 and XNOR2 cells of drive xp5 (0.131 against 0.160 um2 for x2) take
+# the place of those with slack to spare after the placement repair. They stay
+# barred in synthesis and in the repairs.
+set downsize_cells {XOR2x1 XOR2xp5 XOR2x2 XOR2xp5 XNOR2x1 XNOR2xp5 XNOR2x2 XNOR2xp5}
+set downsize_slack 50
+set downsize_slew 250
+
+# views: the slew at the data inputs that the top must keep (ps); the scan and
+# test inputs are shift-mode or constant nets, timed by the flat shift run
+set view_input_slew 50
+set view_slew_exempt {test_mode scan_en scan_in*}

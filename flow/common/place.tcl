@@ -14,6 +14,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+downsize_by_slack
 
 report_design_size 3_place
 report_stage_timing 3_place

@@ -1,12 +1,19 @@
 # scan_en is constant in every mode, which hides its net from repair, so it is freed for the electrical repair alone
 # electrical_dont_use, where a level sets it, bars cells (the largest buffers)
-# from this repair alone; the setup repair may use them again
+# from this repair alone; the setup repair may use them again.
+# slew_margin, where a level sets it, is the share of every slew limit (in %)
+# that this repair keeps free for the change from its estimated wires to the
+# routed ones.
 proc repair_electrical {} {
   unset_case_analysis [get_ports scan_en]
   if {[info exists ::electrical_dont_use]} {
     set_dont_use $::electrical_dont_use
   }
-  repair_design
+  set margin_args {}
+  if {[info exists ::slew_margin]} {
+    lappend margin_args -slew_margin $::slew_margin
+  }
+  repair_design {*}$margin_args
   if {[info exists ::electrical_dont_use]} {
     unset_dont_use $::electrical_dont_use
   }
@@ -84,4 +91,72 @@ proc repair_hold {} {
   repair_timing -hold -hold_margin $::hold_margin
   cut_scan_inputs
   set_case_analysis 0 [get_ports scan_en]
+}
+
+# downsize_cells, where a level sets it, pairs masters with a smaller cell of
+# the same function and pins, barred from the repairs by dont_use. An instance
+# takes the smaller cell where its output has more than downsize_slack ps of
+# setup slack, and goes back where the swap leaves it under half of that or
+# drives its net beyond downsize_slew ps, because cells swapped side by side on
+# one path each add their own delay. The smaller cell keeps the left edge, so
+# the placement stays legal.
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return ""
+}
+
+proc pin_figure {pin property} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value]} {
+    return 1e30
+  }
+  return $value
+}
+
+proc downsize_by_slack {} {
+  if {![info exists ::downsize_cells]} {
+    return
+  }
+  set db [ord::get_db]
+  set swapped {}
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(\w+?)_ASAP7_75t_(\w+)$} [$master getName] -> base flavour]} {
+      continue
+    }
+    if {![dict exists $::downsize_cells $base]} {
+      continue
+    }
+    set pin [output_pin $inst]
+    if {$pin eq "" || [pin_figure $pin slack_max] <= $::downsize_slack} {
+      continue
+    }
+    set smaller [$db findMaster [kit_cell [dict get $::downsize_cells $base] $flavour]]
+    lappend swapped [list $inst $master $smaller]
+  }
+  foreach swap $swapped {
+    lassign $swap inst master smaller
+    replace_cell [$inst getName] [$smaller getName]
+  }
+  estimate_parasitics -placement
+
+  set kept 0
+  foreach swap $swapped {
+    lassign $swap inst master smaller
+    set pin [output_pin $inst]
+    if {[pin_figure $pin slack_max] < $::downsize_slack / 2.0 || [pin_figure $pin slew_max] > $::downsize_slew} {
+      replace_cell [$inst getName] [$master getName]
+      continue
+    }
+    incr kept
+    set area [expr {$area + ([$master getWidth] - [$smaller getWidth]) * [$master getHeight]}]
+  }
+  estimate_parasitics -placement
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "downsize: %d of %d cells kept, %.1f um2 saved" $kept [llength $swapped] [expr {$area / ($dbu * $dbu)}]]
 }
