@@ -30,7 +30,7 @@ $(TOP_BUILD)/top_floorplan.stamp: $(TOP_BUILD)/1_synth.v FORCE
 	@scripts/content_stamp $@ $< $(LANE_ABSTRACT) $(TOP_OPEN) flow/common/scan.tcl flow/brc/floorplan.tcl flow/brc/pdn.tcl
 
 $(TOP_BUILD)/top_gplace.stamp: $(TOP_BUILD)/2_floorplan.odb FORCE
-	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/gplace.tcl
+	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/gplace.tcl flow/brc/gplace.tcl
 
 $(TOP_BUILD)/top_place.stamp: $(TOP_BUILD)/3_1_gplace.odb FORCE
 	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/repair.tcl flow/common/place.tcl
