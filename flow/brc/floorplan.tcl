@@ -467,7 +467,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # test_mode buffers
 # test_mode is constant in both modes, so repair never sees its net. It runs
 # from a buffer under its port along the north strip each way, with a new
-# buffer wherever the next load is more than 50 um on. The clock mux, the
+# buffer every 50 um towards the next load. The clock mux, the
 # only load that placement moves, is placed under core_clk beside this port.
 set port_box [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
@@ -499,9 +499,11 @@ foreach side {west east} {
   }]]
   foreach entry $order {
     lassign $entry - iterm x
-    if {abs($x - $at) > [dbu 50.0]} {
-      set net [test_mode_buffer $net $x]
-      set at $x
+    # no run longer than 50 um: a gap of 124 um between two loads left
+    # 0.37 ns of slew at the far buffer
+    while {abs($x - $at) > [dbu 50.0]} {
+      set at [expr {$x > $at ? $at + [dbu 50.0] : $at - [dbu 50.0]}]
+      set net [test_mode_buffer $net $at]
     }
     $iterm disconnect
     $iterm connect $net

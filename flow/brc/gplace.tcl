@@ -67,7 +67,17 @@ proc place_adc_buffers {} {
   puts "brc: 84 ADC port buffers placed over their pins"
 }
 
+# Synthesis ties every constant input to one TIEHI and one TIELO cell, whose
+# nets then ran across the die: the lanes' lane_index pins read up to 1 ns of
+# slew. Each load takes a tie cell of its own beside it.
+proc split_ties {} {
+  foreach {cell pin} {TIEHIx1 H TIELOx1 L} {
+    repair_tie_fanout -separation 0.5 [kit_cell $cell [lindex $::flavours 0]]/$pin
+  }
+}
+
 proc after_global_placement {} {
   link_scan_heads
   place_adc_buffers
+  split_ties
 }

@@ -53,6 +53,7 @@ set setup_margin 0
 # The electrical repair keeps a quarter of each slew limit free: a net of 108
 # pins behind a BUFx10 passed at global route and reached 0.39 ns routed.
 set slew_margin 25
+set electrical_after_setup 1
 
 # global route
 # The lane's reserves (M2 0.6, M3 0.45, 0.2 above) leave M6 one track over at

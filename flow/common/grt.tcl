@@ -30,6 +30,12 @@ if {![info exists global_route_repair_passes]} {
 }
 for {set pass 0} {$pass < $global_route_repair_passes} {incr pass} {
   repair_timing -setup -setup_margin $setup_margin
+  # Where a level sets electrical_after_setup, slews are repaired again after
+  # the setup repair, whose unbuffering can leave long wires: on the top, 28
+  # nets into lane pins ended over their 50 ps limit.
+  if {[info exists electrical_after_setup]} {
+    repair_electrical
+  }
   repair_hold
   # each call sets -allow_congestion anew, and without it the top's incremental
   # route after the repair kept rerouting its few capacity-0 gcells for 40 minutes
