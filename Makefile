@@ -60,7 +60,7 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_1_grt.odb FORCE
 	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/route.tcl
 
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_2_droute.odb FORCE
-	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/repair.tcl flow/common/extract.tcl flow/common/eco.tcl
+	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) constraints/$(LEVEL).shift.sdc flow/common/repair.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/flavour.tcl flow/common/eco_shift.tcl
 
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE
 	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/final.tcl scripts/def_to_gds.py
@@ -90,10 +90,16 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.stamp
 $(BUILD_DIR)/5_2_droute.odb: $(BUILD_DIR)/route.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_2_droute.log flow/common/route.tcl
 
-# flavour swaps on extracted parasitics, the extraction in a session of its own
+# flavour swaps on extracted parasitics, the extraction in a session of its own,
+# then three rounds of shift-mode hold swaps and a last list of what is left
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/eco.stamp
 	STAGE=5_2_droute $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_2_extract.log flow/common/extract.tcl
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_route.log flow/common/eco.tcl
+	for round in 0 1 2; do \
+	  SHIFT_STEP=paths $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_route_shift_$${round}_paths.log flow/common/eco_shift.tcl && \
+	  SHIFT_STEP=fix $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_route_shift_$${round}_fix.log flow/common/eco_shift.tcl || exit 1; \
+	done
+	SHIFT_STEP=paths $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_route_shift_paths.log flow/common/eco_shift.tcl
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_final.log flow/common/final.tcl

@@ -453,6 +453,17 @@ the core_clk to scan_out arcs with test_mode and scan_en free. Timing with them
 covers the top's paths up to the lane's pins but no path inside a lane. ``scripts/flat_timing`` links the lane's netlist and parasitics into every
 lane instance for those paths.
 
+The setup and hold figures at the lane's data inputs are single values, taken
+at the slew that the lane's input driving cell (BUFx4) gives. Each data input
+with a setup arc therefore carries ``max_transition : 50`` (ps) in all three
+views, written by ``flow/common/abstract.tcl`` from ``view_input_slew`` in
+``flow/brc_lane/setup.tcl``; test_mode, scan_en and scan_in are left out,
+since they are constant or shift-mode nets. A parent that drives a lane input
+slower than that reads the view's figures as too good: in the third pass the
+top drove lane 3's coef_data over 200 um from one BUFx3, the views read the
+path as met and flat timing read -99.4 ps (``runs/top_third_pass.rst``). The
+top's electrical repair keeps every lane input within the limit.
+
 The abstract handed off is the file that the top was built on. ``make handoff``
 compares it with the hash that the top's floorplan stage recorded, and the lane
 layout with the one that the top's final stage merged into its GDS, and stops

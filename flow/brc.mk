@@ -45,7 +45,7 @@ $(TOP_BUILD)/top_route.stamp: $(TOP_BUILD)/5_1_grt.odb FORCE
 	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/route.tcl
 
 $(TOP_BUILD)/top_eco.stamp: $(TOP_BUILD)/5_2_droute.odb FORCE
-	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/repair.tcl flow/common/extract.tcl flow/common/eco.tcl
+	@scripts/content_stamp $@ $< $(TOP_OPEN) $(TOP_SDC) flow/common/repair.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/flavour.tcl
 
 $(TOP_BUILD)/top_final.stamp: $(TOP_BUILD)/$(FINAL_FROM).odb FORCE
 	@scripts/content_stamp $@ $< $(LANE_VIEWS)/6_final.gds $(TOP_OPEN) $(TOP_SDC) flow/common/final.tcl scripts/def_to_gds.py

@@ -23,33 +23,7 @@ global_route -start_incremental
 
 set hold_target 5.0
 set setup_target 0.0
-set slower {SL L L R}
-set faster {R L L SL}
-
-proc next_flavour {inst order} {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour] || ![dict exists $order $flavour]} {
-    return ""
-  }
-  set target [[ord::get_db] findMaster $stem[dict get $order $flavour]]
-  return [expr {$target eq "NULL" ? "" : $target}]
-}
-
-proc swap_flavour {inst order} {
-  set target [next_flavour $inst $order]
-  if {$target eq ""} {
-    return ""
-  }
-  $inst swapMaster $target
-  return [$target getName]
-}
-
-# clock tree cells keep their flavour, so that skew stays as built
-proc data_cell {inst} {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  return [expr {![string match clk* $name] && ![string match ICG* $master] && ![string match *capture_clock* $name]}]
-}
+source flow/common/flavour.tcl
 
 # Each round takes every failing path and picks the one cell on it with the
 # most slack on the other side, then swaps the picked cells: slower for hold,
