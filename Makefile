@@ -91,15 +91,17 @@ $(BUILD_DIR)/5_2_droute.odb: $(BUILD_DIR)/route.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_2_droute.log flow/common/route.tcl
 
 # flavour swaps on extracted parasitics, the extraction in a session of its own,
-# then three rounds of shift-mode hold swaps and a last list of what is left
+# then two rounds of shift-mode hold swaps and a last list of what is left
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/eco.stamp
 	STAGE=5_2_droute $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_2_extract.log flow/common/extract.tcl
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_route.log flow/common/eco.tcl
-	for round in 0 1 2; do \
-	  SHIFT_STEP=paths $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_route_shift_$${round}_paths.log flow/common/eco_shift.tcl && \
+	for round in 0 1; do \
+	  SHIFT_STEP=paths SHIFT_CORNER=SS $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_route_shift_$${round}_SS.log flow/common/eco_shift.tcl && \
+	  SHIFT_STEP=paths SHIFT_CORNER=FF $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_route_shift_$${round}_FF.log flow/common/eco_shift.tcl && \
 	  SHIFT_STEP=fix $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_route_shift_$${round}_fix.log flow/common/eco_shift.tcl || exit 1; \
 	done
-	SHIFT_STEP=paths $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_route_shift_paths.log flow/common/eco_shift.tcl
+	SHIFT_STEP=paths SHIFT_CORNER=SS $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_route_shift_SS.log flow/common/eco_shift.tcl
+	SHIFT_STEP=paths SHIFT_CORNER=FF $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_route_shift_FF.log flow/common/eco_shift.tcl
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_final.log flow/common/final.tcl

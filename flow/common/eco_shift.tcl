@@ -7,7 +7,7 @@
 # between the two trees, and no stage repairs their hold: the fourth pass's
 # sign-off read -3.45 ps at FF on two of them.
 #
-# Two sessions make one round. SHIFT_STEP=paths reads the shift-mode
+# Three sessions make one round. SHIFT_STEP=paths reads the shift-mode
 # constraints and writes every path under the hold target with the data cells
 # on it; SHIFT_STEP=fix reads the functional constraints and, on each path,
 # takes the next slower flavour for the cell with the most functional setup
@@ -15,11 +15,55 @@
 source flow/common/open.tcl
 source flow/common/flavour.tcl
 
-set hold_target 5.0
+# The target is above eco.tcl's 5 ps: the scan inputs' hold budgets follow a
+# reference register that each session picks by the mean clock arrival, and
+# sign-off's pick sat 6.5 ps earlier at FF than this session's in the fourth
+# pass (scan_in[1]: -1.0 ps at sign-off, +5.5 ps here).
+set hold_target 12.0
 set keep_setup 30.0
-set list_file $build/reports/5_route_shift_hold.txt
+# one corner a paths session, as sign-off times each corner alone: the scan
+# inputs' delays follow the mean clock arrival of the corner loaded
+set list_corners {SS FF}
+proc list_file {corner} {
+  return $::build/reports/5_route_shift_hold_$corner.txt
+}
 
-load_libraries {SS FF}
+# In shift mode scan_en holds the clock gates' test enable at 1, and OpenSTA
+# then passes no clock edge through an ICG whose arc has the kit's condition
+# "(ENA) + (!ENA * SE)": every register behind a gate goes untimed. The paths
+# session reads a run-time copy of the sequential views without that
+# condition, as sign-off does; the kit's files are left as they are.
+proc load_ungated_libraries {corners} {
+  global build flavours
+  file mkdir $build/liberty
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [kit_libs $corner $flavours] {
+      if {[string match *_SEQ_* [file tail $lib]]} {
+        set channel [open $lib]
+        set text [read $channel]
+        close $channel
+        set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+        if {$count == 0} {
+          error "eco_shift: no clock gate condition in $lib"
+        }
+        set lib $build/liberty/[file tail $lib]
+        set channel [open $lib w]
+        puts -nonewline $channel $text
+        close $channel
+      }
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+if {$::env(SHIFT_STEP) eq "paths"} {
+  set corners [list $::env(SHIFT_CORNER)]
+  load_ungated_libraries $corners
+} else {
+  set corners $list_corners
+  load_libraries $corners
+}
 read_db $build/5_route.odb
 set ::clock_tree_built 1
 
@@ -29,13 +73,13 @@ if {$::env(SHIFT_STEP) eq "paths"} {
   read_constraints
 }
 set_propagated_clock [all_clocks]
-foreach corner {SS FF} {
+foreach corner $corners {
   read_spef -corner $corner $build/5_2_droute.spef
 }
 
 if {$::env(SHIFT_STEP) eq "paths"} {
   set paths [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 20000 -endpoint_path_count 1]
-  set channel [open $list_file w]
+  set channel [open [list_file $corners] w]
   foreach path $paths {
     set cells {}
     foreach point [get_property $path points] {
@@ -48,14 +92,17 @@ if {$::env(SHIFT_STEP) eq "paths"} {
     puts $channel [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $cells]
   }
   close $channel
-  puts "eco_shift: [llength $paths] shift-mode paths under $hold_target ps"
+  puts "eco_shift: [llength $paths] shift-mode paths under $hold_target ps at $corners"
   exit
 }
 
 # fix: the next slower flavour for one cell on each listed path
-set channel [open $list_file]
-set lines [split [string trim [read $channel]] "\n"]
-close $channel
+set lines {}
+foreach corner $list_corners {
+  set channel [open [list_file $corner]]
+  lappend lines {*}[split [string trim [read $channel]] "\n"]
+  close $channel
+}
 set picked {}
 foreach line $lines {
   if {$line eq ""} {
