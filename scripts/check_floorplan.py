@@ -9,9 +9,10 @@ from pathlib import Path
 
 # The lane utilization is judged at the final stage. The placed lane is held to
 # that limit less the growth from placement to the final stage in the lane's
-# runs (59.1% placed, 63.7% final).
+# last run (runs/lane_fourth_pass.rst: 55.0% placed, 57.4% final; the first
+# pass grew from 59.1% to 63.7%, before the area changes of the later passes).
 LANE_UTILIZATION_MAX = 58.0
-PLACEMENT_GROWTH = 4.6
+PLACEMENT_GROWTH = 2.4
 UNCOUNTED_CELL = re.compile(r"(FILLER|DECAP)")
 CHANNEL_MAX = 12.0
 ESCAPE_MIN = 7.0

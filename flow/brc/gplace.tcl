@@ -26,22 +26,19 @@ proc link_scan_heads {} {
   puts "brc: 8 scan chain heads linked to their lockup latches"
 }
 
-# Each ADC data and frame input's port buffer stands in the first row over its
-# pin, so that every lane of a band has the same short wire from the pin and
-# the buffer drives the rest. Left to the placer, band 1's buffers lay between
-# 9 and 36 um up the 75 um run to its lane, and the spread of data arrivals
-# at the capture flops reached 30.2 ps at SS against 30 (runs/capture_report.rst).
-# The placement stage's legalisation moves them to the nearest free site.
+# Each ADC data and frame input's port buffer, and any buffer that timing-driven
+# placement put after it, stands in the row under the lane pin that it drives,
+# so that the long part of every band's run is the port's own wire, which runs
+# beside the band's fclk, and each buffer drives the same short wire into its
+# lane. Left to the placer, band 1's buffers lay between 9 and 36 um up its
+# 75 um run, and the data arrivals at its capture flops spread 30.2 ps at SS
+# against 30 (runs/capture_report.rst); with the buffers at the ports the
+# spread rose to 33.8 ps (runs/top_fourth_pass.rst). The placement stage's
+# legalisation moves them to the nearest free site.
 proc place_adc_buffers {} {
   set block [ord::get_db_block]
-  set first_row ""
-  foreach row [$block getRows] {
-    if {$first_row eq "" || [[$row getBBox] yMin] < [[$first_row getBBox] yMin]} {
-      set first_row $row
-    }
-  }
-  set row_y [[$first_row getBBox] yMin]
   set placed 0
+  set ports 0
   foreach port [$block getBTerms] {
     if {![regexp {^adc\d_(data\[\d+\]|frame)$} [$port getName]]} {
       continue
@@ -50,21 +47,56 @@ proc place_adc_buffers {} {
     if {[llength $loads] != 1} {
       error "brc: [$port getName] has [llength $loads] loads, not its port buffer alone"
     }
-    set buffer [[lindex $loads 0] getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} {
-      error "brc: [$port getName] drives [$buffer getName], not a port buffer"
+    # the port buffer and any buffers that timing-driven placement put after it
+    set chain {}
+    set load [lindex $loads 0]
+    while {![[[$load getInst] getMaster] isBlock]} {
+      set buffer [$load getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} {
+        error "brc: [$port getName] reaches [$buffer getName], not a buffer"
+      }
+      lappend chain $buffer
+      set next {}
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend next $iterm
+        }
+      }
+      if {[llength $next] != 1} {
+        error "brc: [$buffer getName] on the run of [$port getName] has [llength $next] loads"
+      }
+      set load [lindex $next 0]
     }
-    set box [[lindex [$port getBPins] 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax] - [[$buffer getMaster] getWidth]) / 2}]
-    $buffer setOrient [$first_row getOrient]
-    $buffer setLocation $x $row_y
-    $buffer setPlacementStatus PLACED
-    incr placed
+    set box [$load getBBox]
+    set row [row_under [$box yMin]]
+    foreach buffer $chain {
+      set x [expr {([$box xMin] + [$box xMax] - [[$buffer getMaster] getWidth]) / 2}]
+      $buffer setOrient [$row getOrient]
+      $buffer setLocation $x [[$row getBBox] yMin]
+      $buffer setPlacementStatus PLACED
+      incr placed
+    }
+    incr ports
   }
-  if {$placed != 84} {
-    error "brc: $placed of 84 ADC port buffers placed"
+  if {$ports != 84} {
+    error "brc: buffers of $ports of 84 ADC ports placed"
   }
-  puts "brc: 84 ADC port buffers placed over their pins"
+  puts "brc: $placed buffers of the 84 ADC ports placed under their lane pins"
+}
+
+# the highest row that ends at or below y
+proc row_under {y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set top [[$row getBBox] yMax]
+    if {$top <= $y && ($best eq "" || $top > [[$best getBBox] yMax])} {
+      set best $row
+    }
+  }
+  if {$best eq ""} {
+    error "brc: no row under y $y"
+  }
+  return $best
 }
 
 # Synthesis ties every constant input to one TIEHI and one TIELO cell, whose
