@@ -29,10 +29,11 @@ source flow/common/flavour.tcl
 # most slack on the other side, then swaps the picked cells: slower for hold,
 # faster for setup. The paths are read before any swap, since a swap
 # invalidates them.
-proc flavour_rounds {delay target order other other_keep} {
+proc flavour_rounds {delay target order other other_keep {to {}}} {
   set total 0
+  set only [expr {[llength $to] > 0 ? [list -to $to] : {}}]
   for {set round 0} {$round < 12} {incr round} {
-    set paths [find_timing_paths -path_delay $delay -slack_max $target -group_path_count 20000 -endpoint_path_count 1]
+    set paths [find_timing_paths -path_delay $delay -slack_max $target -group_path_count 20000 -endpoint_path_count 1 {*}$only]
     if {[llength $paths] == 0} {
       break
     }
@@ -85,6 +86,26 @@ proc flavour_rounds {delay target order other other_keep} {
 }
 
 set setup_swaps [flavour_rounds max $setup_target $faster slack_min 15.0]
+
+# Paths into a hardened partition's inputs (a block that is not one of the
+# level's SRAMs) keep partition_input_margin of setup. The partition's views
+# hold single setup figures without its internal on-chip-variation derates,
+# and flat timing of the fourth pass's top read the table select into lane 3's
+# coef_data 16 to 17 ps worse than the top on the views (runs/top_fourth_pass.rst).
+set partition_input_margin 20.0
+set sram_masters [expr {[info exists srams] ? $srams : {}}]
+set partition_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ni $sram_masters} {
+    lappend partition_inputs {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  }
+}
+if {[llength $partition_inputs] > 0} {
+  set partition_swaps [flavour_rounds max $partition_input_margin $faster slack_min 15.0 $partition_inputs]
+  puts "eco: $partition_swaps cells made faster on paths into [llength $partition_inputs] partition inputs"
+  incr setup_swaps $partition_swaps
+}
 
 # Sign-off's slew limit is below the kit's, so the drivers of pins over it
 # take the next faster flavour.
