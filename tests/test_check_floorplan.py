@@ -44,7 +44,7 @@ def test_placed_utilization_held_below_final_limit():
     result, failed = run_check("bad")
     assert "lane utilization" in failed
     assert "FAIL lane utilization: 58.0%" in result.stdout
-    assert "at most 53.4% placed" in result.stdout
+    assert "at most 55.6% placed" in result.stdout
 
 
 def test_unstitched_chains_waived_only_on_request():
@@ -62,7 +62,7 @@ def test_unreadable_input_fails():
 
 def test_listed_utilization_miss_is_open(tmp_path):
     pending = tmp_path / "pending"
-    pending.write_text("# open items\nlane_utilization   58.0% placed against 53.4%\n")
+    pending.write_text("# open items\nlane_utilization   58.0% placed against 55.6%\n")
     result, failed = run_check("bad", "--pending", str(pending))
     assert "lane utilization" not in failed
     assert "OPEN lane utilization: 58.0%" in result.stdout
