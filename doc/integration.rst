@@ -771,8 +771,8 @@ handoff-pins``) from ``build/brc/6_final.def`` and
 top, and the lane pin is the one that the port reaches, at its place in the
 placed lane.
 
-These are the databases of the third pass (runs/lane_third_pass.rst,
-runs/top_third_pass.rst).
+These are the databases of the fourth pass (runs/lane_fourth_pass.rst,
+runs/top_fourth_pass.rst).
 
 South edge, west to east:
 

@@ -52,3 +52,18 @@ lane_attempt3_grt_80ps,brc_lane,5_1_grt,-11.99,-271.1,-8.77,5,,53008,8060.8,lane
 top_third_route,brc,5_2_droute,-27.70,,0.76,,18,9168,63897.5,top_third_pass.rst
 top_third_final,brc,6_final,-5.96,-6.0,4.95,,18,9168,63897.5,top_third_pass.rst
 top_third_signoff,brc,signoff,-5.96,-6.0,4.9,,18,9146,,top_third_pass.rst
+lane_fourth_place,brc_lane,3_place,-7.74,-153.5,-0.20,,,50640,7684.4,lane_fourth_pass.rst
+lane_fourth_cts,brc_lane,4_cts,-2.25,-3.3,8.48,,,52916,8006.1,lane_fourth_pass.rst
+lane_fourth_grt,brc_lane,5_1_grt,-7.51,-177.3,6.70,4,,53126,8025.4,lane_fourth_pass.rst
+lane_fourth_route,brc_lane,5_2_droute,3.08,,0.98,,0,53126,8025.4,lane_fourth_pass.rst
+lane_fourth_final,brc_lane,6_final,3.08,0.0,3.76,,0,53126,8025.4,lane_fourth_pass.rst
+lane_fourth_signoff_first,brc_lane,signoff,3.09,,-3.45,,0,53126,8025.4,lane_fourth_pass.rst
+lane_fourth_signoff,brc_lane,signoff,3.09,,1.56,,0,53126,8025.4,lane_fourth_pass.rst
+top_trial_grt,brc,5_1_grt,0.54,0.0,20.13,,,,,top_fourth_pass.rst
+top_trial_4a_final,brc,6_final,14.88,0.0,10.36,,0,11496,64113.7,top_fourth_pass.rst
+top_ports_final,brc,6_final,1.02,0.0,17.72,,0,11487,64119.8,top_fourth_pass.rst
+top_ports_signoff,brc,signoff,1.02,,16.4,,0,11487,,top_fourth_pass.rst
+top_fourth_grt,brc,5_1_grt,0.48,0.0,19.91,1,,11459,64118.1,top_fourth_pass.rst
+top_fourth_route,brc,5_2_droute,-29.64,-142.9,14.82,,0,11459,64118.1,top_fourth_pass.rst
+top_fourth_final,brc,6_final,0.31,0.0,14.82,,0,11459,64118.1,top_fourth_pass.rst
+top_fourth_signoff,brc,signoff,0.31,,14.8,,0,11437,,top_fourth_pass.rst

@@ -1,29 +1,29 @@
 name,figure,value
 brc,bench_capacity_gsps,3.7194
-brc,cell_area_um2,1042.16
+brc,cell_area_um2,1262.73
 brc,core_area_um2,92732
 brc,die_area_um2,95255.9
 brc,excepted_endpoints,98
 brc,exceptions,13
-brc,hold_slack_ns,0.004945
+brc,hold_slack_ns,0.014818
 brc,max_delays_ns,0.941
 brc,period_ns,0.941
-brc,power_mw,224.299
-brc,setup_slack_ns,-0.005962
+brc,power_mw,221.725
+brc,setup_slack_ns,0.019239
 brc,synth_cells,5970
 brc,timed_endpoints,6504
-brc,wire_length_um,226103
+brc,wire_length_um,225762
 brc_lane,bench_capacity_gsps,3.7194
-brc_lane,cell_area_um2,8183.87
+brc_lane,cell_area_um2,8025.44
 brc_lane,core_area_um2,14066.3
 brc_lane,die_area_um2,14584.7
 brc_lane,excepted_endpoints,502
 brc_lane,exceptions,18
-brc_lane,hold_slack_ns,0.000194
+brc_lane,hold_slack_ns,0.001557
 brc_lane,max_delays_ns,0.941
 brc_lane,period_ns,0.941
-brc_lane,power_mw,29.2635
-brc_lane,setup_slack_ns,0.000779
+brc_lane,power_mw,28.5137
+brc_lane,setup_slack_ns,0.003085
 brc_lane,synth_cells,48607
 brc_lane,timed_endpoints,34873
-brc_lane,wire_length_um,282222
+brc_lane,wire_length_um,281330
