@@ -6,9 +6,9 @@ oscilloscope ASIC once for each input channel. It contains its four band
 lanes, each a placed copy of the hardened ``brc_lane``, and its 18 SRAMs. The
 chip supplies core_clk from its PLL, the forwarded ADC links of the channel's
 four bands on the south edge, and the command stream, the acquisition outputs
-and the test ports on the north edge. The design is not signed off: the lane
-passes its sign-off run, and every miss of the top and of the own checks stands
-in ``signoff/pending``. Each figure below names the run that gave it
+and the test ports on the north edge. The fourth pass is signed off: both
+levels give SIGNOFF PASS and the own checks pass (``runs/lane_fourth_pass.rst``,
+``runs/top_fourth_pass.rst``). Each figure below names the run that gave it
 (``runs/signoff_first_pass.rst`` unless stated).
 
 Floorplan
@@ -462,14 +462,23 @@ since they are constant or shift-mode nets. A parent that drives a lane input
 slower than that reads the view's figures as too good: in the third pass the
 top drove lane 3's coef_data over 200 um from one BUFx3, the views read the
 path as met and flat timing read -99.4 ps (``runs/top_third_pass.rst``). The
-top's electrical repair keeps every lane input within the limit.
+top's electrical repair keeps every lane input within the limit, and the
+sign-off command's electrical check holds each input to it.
+
+The views' single figures also leave out, as read from flat timing, about
+17 ps of the lane's own on-chip-variation derate on a path into coef_data
+(``runs/top_fourth_pass.rst``; an inference from the two timings, not a
+measurement of the views). A parent should keep about 20 ps of setup on
+every path into a lane input, as the top's repair stage after routing does
+(``partition_input_margin`` in ``flow/common/eco.tcl``), and time the chip
+flat with ``scripts/flat_timing`` or its own flat run.
 
 The abstract handed off is the file that the top was built on. ``make handoff``
 compares it with the hash that the top's floorplan stage recorded, and the lane
 layout with the one that the top's final stage merged into its GDS, and stops
-on a difference. The top of the third pass is built on the routed lane's
+on a difference. The top of the fourth pass is built on the routed lane's
 abstract and Liberty views, and the sign-off command's macros check finds the
-abstract equal to the lane's final layout (``runs/top_third_pass.rst``). The
+abstract equal to the lane's final layout (``runs/top_fourth_pass.rst``). The
 first pass built the top on the lane's clock-tree abstract, which differed in
 11 places and left 18 shorts at the lane pin bands.
 
@@ -535,12 +544,12 @@ reads the written files.
 ``make handoff-pins`` and ``make handoff-capture`` rewrite the pin tables of
 this document and ``runs/capture_report.rst`` from the same databases.
 
-On the third pass, ``make handoff`` wrote all 18 files from the final
+On the fourth pass, ``make handoff`` wrote all 18 files from the final
 databases of both levels and checked the abstract and the lane layout against
-the top's stage records. On the first pass, each written constraint file,
-read back by hand on the same netlists and parasitics, gave the same worst
-slack, total negative slack and unconstrained endpoints as its source; that
-comparison was not repeated on the third pass. Compared in KLayout on the first
+the top's stage records, as on the third. On the first pass, each written
+constraint file, read back by hand on the same netlists and parasitics, gave
+the same worst slack, total negative slack and unconstrained endpoints as its
+source; that comparison was not repeated on the later passes. Compared in KLayout on the first
 pass, the ``brc_lane`` cell of the top's GDS held the same instances and shapes
 as the lane's GDS, with 137 of the cells below it renamed by the merge.
 
@@ -562,10 +571,14 @@ one flat session of the chip for each corner (``flow/common/flat.tcl``, as
 as ``scripts/targets`` does. It exits with 1 when a band misses its budget or
 window and with 2 when it cannot run, and then writes nothing.
 
-On the third pass every band meets its window at both corners, with the least
-slack 387.6 ps for setup and 337.9 ps for hold. Band 1 spreads 30.2 ps at SS
-and misses the budget by 0.2 ps; the other bands spread at most 21.0 ps. On the
-first pass, built on clock-tree lane views, the widest spread was 26.4 ps.
+On the fourth pass every band meets its window at both corners, with the
+least slack 355.9 ps for setup and 346.9 ps for hold, and every band meets its
+budget: band 1 spreads 26.2 ps at SS and the others at most 22.5 ps. Band 1's
+pins lie east of the keep-out, 75 to 86 um of wire from lane 1's pins; its
+port buffers now stand under the lane pins, so that the long part of each run
+is the port's own wire beside fclk1 (``flow/brc/gplace.tcl``). Left to the
+placer (third pass) band 1 spread 30.2 ps, and with the buffers at the ports
+33.8 ps (``runs/top_fourth_pass.rst``).
 
 Top flow
 --------

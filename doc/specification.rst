@@ -489,22 +489,25 @@ most 58%. The flow computes it in ``core_utilization``
 and ``scripts/check_floorplan.py`` on the placed lane.
 
 The stages after placement add cells, so the placed lane is held to the final
-limit less the growth from placement to the final stage in the lane's runs:
+limit less the growth from placement to the final stage in the lane's last
+run, the fourth pass (``runs/lane_fourth_pass.rst``):
 
-============== ============================= =========== ===================================
-stage          run                           utilization growth (points)
-============== ============================= =========== ===================================
-placement      ``lane_place_chains_removed`` 59.1%
-clock tree     ``lane_cts_scan_hold``        63.3%       4.2, of which 3.2 are hold buffers
-                                                         on the scan links
-global route   ``lane_grt_layer_adjust``     63.7%       0.4
-final          ``lane_final_from_droute``    63.7%       0
-============== ============================= =========== ===================================
+============== ======================= =========== ===================================
+stage          run                     utilization growth (points)
+============== ======================= =========== ===================================
+placement      ``lane_fourth_place``   55.0%
+clock tree     ``lane_fourth_cts``     57.3%       2.3, of which 0.6 are the 1,204 hold buffers
+global route   ``lane_fourth_grt``     57.4%       0.1
+final          ``lane_fourth_final``   57.4%       0, the repair after routing swaps
+                                                   flavours only
+============== ======================= =========== ===================================
 
-The placed lane must therefore be at most 58.0 - (63.7 - 59.1) = 53.4%. The
-final stage of that run was taken from the routed database without the repair
-stage after routing, so the hold buffers of that repair are not in the growth.
-The bound is derived again from the first run that includes it.
+The placed lane must therefore be at most 58.0 - (57.4 - 55.0) = 55.6%
+(``PLACEMENT_GROWTH`` in ``scripts/check_floorplan.py``). The first run that
+set the bound grew from 59.1% placed to 63.7% final, before the scan chains
+were ordered by clock branch and the area changes of the later passes
+(``runs/lane_utilization_attempt2.rst``, ``runs/lane_utilization_attempt3.rst``)
+took out most of the hold buffers and the oversized repair buffers.
 
 Accuracy
 --------

@@ -21,13 +21,14 @@ SIGNOFF PASS (`runs/lane_fourth_pass.rst`), and the top `brc`, built on that
 lane's final views, gives SIGNOFF PASS as well (`runs/top_fourth_pass.rst`).
 The own scripts pass: scan shift through all 10 chains, the four-state reset
 simulation, the targets (utilization, SLVT, insertion and skew, the capture
-window of every band, the IR sum) and flat timing across both levels (see
-the table for the run). The databases were built with the flow of commit
-`c18ee4f` for the lane and `7d79ca8` for the top, with the partition-input
-setup margin of the repair stage after routing added on the routed top at
-the commit that carries this README. Release 1.0 (tag `v1.0`, commit
-`43b73f2`) is the third pass and is not signed off (`runs/release_1_0.rst`);
-no release run has been made on the fourth pass yet. The RTL is the one
+window of every band, the IR sum) and flat timing across both levels. The
+lane was built with the flow of commit `c18ee4f`; the top was built from
+synthesis with that of `7d79ca8`, and its repair stage after routing and its
+final stage ran again at `9c52ace`, which keeps 20 ps of setup on the paths
+into the lanes. Release 1.1 (tag `v1.1`) is the
+fourth pass: `signoff run --release` gives SIGNOFF PASS at both levels
+(`runs/release_1_1.rst`). Release 1.0 (tag `v1.0`, commit `43b73f2`) was the
+third pass and was not signed off (`runs/release_1_0.rst`). The RTL is the one
 frozen at commit `4f9db92`, with two later changes, each made for a report:
 
 | change | commit | reason |
@@ -65,24 +66,25 @@ estimates.
 | lane cells (synthesis) | 60,000 (30,000 estimated) | 48,607 | `runs/lane_fourth_pass.rst` |
 | top cells (final, without lanes, SRAMs and taps) | 26,000 (13,000 estimated) | 11,437 | `runs/top_fourth_pass.rst` |
 | lane setup and hold, SS/FF | met | setup +3.09 ps, hold +8.8 ps (func), +1.56 ps (shift) | lane `signoff run` slack |
-| top setup and hold, SS/FF | met | TOP_SLACK | top `signoff run` slack |
-| flat timing, both modes, SS and FF | met | FLAT_FIGURES | `scripts/flat_timing` |
+| top setup and hold, SS/FF | met | setup +19.2 ps, hold +14.8 ps (FF, lane 3's bin_addr into an SRAM, an estimate) | top `signoff run` slack |
+| flat timing, both modes, SS and FF | met | func SS setup +3.1 ps, hold +25.4 ps; func FF hold +8.1 ps; shift setup +528.9 ps and hold +29.9 ps at SS, hold +11.8 ps at FF | `scripts/flat_timing` |
 | lane utilization | at most 58% (final) | 57.4% | `scripts/targets` |
 | channels between lanes | at most 12 um | 11.88 um | `scripts/targets` |
-| SLVT share | at most 32% | lane 16.3%, top TOP_SLVT | `scripts/targets` |
+| SLVT share | at most 32% | lane 16.3%, top 16.0% | `scripts/targets` |
 | core_clk insertion | at most 595 ps | 515.6 ps at SS, 330.6 ps at FF | `scripts/targets` |
 | core_clk skew | 100 ps, 80 ps in a lane | 68.0 ps chip, 33.6 ps in each lane (SS) | `scripts/targets` |
 | fclk insertion and skew | 200 ps; 25 ps | 149.8 to 174.4 ps; 13.0 to 17.4 ps over each band's 42 capture flops | `scripts/targets` |
 | per-lane capture | within 30 ps of the band median, window met | at most 26.2 ps (band 1 at SS); windows met at SS and FF, least slack 355.9 ps setup, 346.9 ps hold | `make handoff-capture`, `runs/capture_report.rst` |
 | scan shift through every chain | every chain | 10 of 10 on the final netlists | `scripts/scan_shift_check` |
 | no control output unknown after reset | none | none in 541 cycles | `scripts/reset_x_check` |
-| static IR drop | 1.0% lane, 1.5% top; 2.5% summed | lane 0.375% VDD, 0.342% VSS; top TOP_IR | `signoff run` ir, `scripts/targets --only ir` |
+| static IR drop | 1.0% lane, 1.5% top; 2.5% summed | lane 0.375% VDD, 0.342% VSS; top 1.343% VDD, 1.330% VSS; summed 1.72% and 1.67% | `signoff run` ir, `scripts/targets --only ir` |
 | routing, DRC, LVS | clean | clean at both levels (DRC 258 rules) | `signoff run` |
 
-## Open
+## Open items and margins
 
-- No release run has been made on the fourth pass; the release that stands
-  is 1.0, which is the third pass and not signed off.
+No item is open at sign-off; `signoff/pending` is empty. Weak points, each
+measured on the fourth pass:
+
 - Shift hold at the lane's FF corner has 1.6 ps to spare, at the chain head
   behind `scan_in[1]`; setup of the lane has 3.1 ps.
 - The lane's views hold single setup and hold figures at their data inputs
