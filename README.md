@@ -113,7 +113,9 @@ constraint checks, the early sign-off runs of both levels, the floorplan check
 and the scan shift simulation, in two tracks side by side (benches, and flow),
 the benches on a third of `THREADS` (default 12) and the flow on the rest.
 On a clean clone of commit 8152b45 with the machine otherwise idle it passed
-all 11 steps in 14 min 15 s.
+all 11 steps in 14 min 15 s. On a clean clone of commit b3a415e, at THREADS=4
+and the lowest priority beside both release runs, it passed all 11 in 32 min
+46 s.
 
 The flow is driven by make, one level at a time:
 
