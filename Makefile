@@ -127,3 +127,4 @@ clean:
 
 -include flow/brc.mk
 -include flow/handoff.mk
+-include flow/eco.mk

@@ -110,7 +110,8 @@
    "+test=skew",
    "+test=config",
    "+test=overflow",
-   "+test=sweep"
+   "+test=sweep",
+   "+test=timeout"
   ],
   "timescale": "1ns/1ps"
  },

@@ -87,7 +87,8 @@
    "+test=skew",
    "+test=config",
    "+test=overflow",
-   "+test=sweep"
+   "+test=sweep",
+   "+test=timeout"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_lane0"

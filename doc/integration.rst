@@ -465,18 +465,30 @@ path as met and flat timing read -99.4 ps (``runs/top_third_pass.rst``). The
 top's electrical repair keeps every lane input within the limit, and the
 sign-off command's electrical check holds each input to it.
 
-The views' single figures also leave out, as read from flat timing, about
-17 ps of the lane's own on-chip-variation derate on a path into coef_data
-(``runs/top_fourth_pass.rst``; an inference from the two timings, not a
-measurement of the views). A parent should keep about 20 ps of setup on
-every path into a lane input, as the top's repair stage after routing does
-(``partition_input_margin`` in ``flow/common/eco.tcl``), and time the chip
-flat with ``scripts/flat_timing`` or its own flat run.
+The setup and hold figures of release 1.1's views leave out the lane's own
+on-chip-variation derate. ``write_timing_model`` sets every derate aside while
+it times the arcs, and a parent's derate does not reach check arcs, so a path
+into a memory or butterfly input reads 17.3 to 20.9 ps of setup and 17.9 to
+21.5 ps of hold too good at SS, and 10.3 to 12.3 ps at FF
+(``runs/view_derates.rst``). The clock-to-output arcs need nothing, because
+the parent's derate scales them like any cell arc. A parent on release 1.1's
+views must keep 21 ps of setup and hold on every path into a lane input, as
+the top's repair stage after routing keeps 20 ps of setup
+(``partition_input_margin`` in ``flow/common/eco.tcl``) and its hold repair
+20 ps of hold, and should time the chip flat with ``scripts/flat_timing``.
+
+Release 1.2's views carry the derate. ``flow/eco/abstract.tcl`` runs after
+``flow/common/abstract.tcl`` for each corner, times every input with and
+without the lane's derates and adds the difference to the view's setup and
+hold figures. It stops unless every figure without derates equals the view's
+within 0.01 ps. A parent on these views needs no margin of its own for the
+lane's variation. The top of release 1.2 is timed on them
+(``runs/top_eco_1_2.rst``).
 
 The abstract handed off is the file that the top was built on. ``make handoff``
-compares it with the hash that the top's floorplan stage recorded, and the lane
-layout with the one that the top's final stage merged into its GDS, and stops
-on a difference. The top of the fourth pass is built on the routed lane's
+compares it with the hash that the top's floorplan stage recorded (in release
+1.2, the ECO top's stage), and the lane layout with the one that the top's
+final stage merged into its GDS, and stops on a difference. The top of the fourth pass is built on the routed lane's
 abstract and Liberty views, and the sign-off command's macros check finds the
 abstract equal to the lane's final layout (``runs/top_fourth_pass.rst``). The
 first pass built the top on the lane's clock-tree abstract, which differed in
@@ -487,13 +499,15 @@ Hand-off views
 
 ``make handoff`` copies or writes every view below into ``build/handoff`` and
 lists their SHA-256 sums in ``build/handoff/SHA256SUMS``. It takes the final
-databases as they stand and starts no stage of either level, so ``make final``,
-``make abstract`` and ``make brc-final`` come first. ``LANE_FINAL`` names the
-folder of the lane's final database (default: ``LANE_VIEWS``), ``LANE_VIEWS``
-that of the lane's abstract (default ``build/brc_lane``, as for the top's
-stages), ``TOP_FINAL`` that of the top (``build/brc``) and ``HANDOFF_DIR`` the
-output. The make targets in the table write the files that a view is copied
-from, and ``make handoff`` writes the constraints itself.
+databases as they stand and starts no stage of either level, so the databases
+are built first. ``RELEASE`` selects them: 1.2, the default, takes the ECO's
+databases (``build/brc_lane_eco`` and ``build/brc_eco``, from ``make eco``),
+and 1.1 those of release 1.1 (``build/brc_lane`` and ``build/brc``, from
+``make final``, ``make abstract`` and ``make brc-final``).
+``HANDOFF_LANE``, ``HANDOFF_LANE_VIEWS`` and ``HANDOFF_TOP`` name the folders
+one by one, and ``HANDOFF_DIR`` the output. The make targets in the table write
+the files that a view is copied from, and ``make handoff`` writes the
+constraints itself.
 
 ================ ======================================== ================ ===========================================
 view             files in build/handoff                   from             checked by

@@ -41,6 +41,12 @@ move together: in every cycle either all four ``acqN_valid`` are high or none is
 A block gives 56 cycles with ``acqN_valid`` high, in one run, and blocks are at
 least 64 cycles apart.
 
+``acqN_data`` is 0 in every core_clk cycle in which ``acqN_valid`` is low: during
+and after a core reset or a link reset of band N, between blocks, while ``run``
+is low and while band N is disabled. This holds from release 1.2 on. In release
+1.1 the value of ``acqN_data`` was left open while ``acqN_valid`` was low. Shift
+mode is not affected.
+
 Configuration packets
 ---------------------
 
@@ -179,7 +185,7 @@ corr_data       out    32    correction output register
 bfly_data       in     36    butterfly output for this lane's phase
 bfly_valid      in     1     bfly_data holds bin bfly_index
 bfly_index      in     6     its bin
-acq_data        out    24    output sample
+acq_data        out    24    output sample, 0 while acq_valid is low (release 1.2)
 acq_valid       out    1     acq_data holds a sample
 =============== ====== ===== ==========================================================
 

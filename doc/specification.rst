@@ -209,6 +209,13 @@ Of the 64 inverse-FFT outputs ``z[n]`` of lane ``p``, those with ``n = 4`` to
 high. All four lanes send their sample ``n`` in the same cycle, so output
 sample ``4 (n - 4) + p`` of the block's 224 appears on ``acqp_data``.
 
+From release 1.2 on, ``acqp_data`` is 0 in every cycle in which ``acqp_valid``
+is low. The inverse-FFT output is still registered on the gated back-end clock,
+and the output is that register gated by ``acqp_valid``, so the acquisition
+memory sees a fixed value on an idle bus and the 96 north data outputs do not
+toggle between blocks. The change was made as an ECO on the routed lane of
+release 1.1 (``runs/lane_eco_1_2.rst``).
+
 Flipped bands
 ~~~~~~~~~~~~~
 
@@ -244,9 +251,33 @@ cycles. On ``block_drop`` it consumes the 56 samples without sending them. Eithe
 way it then expects the next marker exactly 56 samples later.
 
 A marker at any other count, or no marker within 112 samples, sets the band's
-sticky error, clears ``aligned`` and restarts the search. No new word for 160
-core_clk cycles (two marker periods at 750 MS/s) declares the band down, with
-its sticky error, until words arrive again.
+sticky error, clears ``aligned`` and restarts the search.
+
+No new word for 160 core_clk cycles (two marker periods at 750 MS/s) declares
+the band down, with its sticky error, until words arrive again. Each rising
+edge of fclkN writes one word, and the count restarts once the new write
+pointer has passed its two-flop synchronizer into core_clk. The pointer reaches
+the first stage within one core_clk period (the crossing's maximum delay of
+941 ps), and the first stage can resolve a change one edge late, so it takes
+the pointer on the first, second or third core_clk edge after the fclkN edge.
+A gap between rising edges of fclkN of at most n cycles holds at most n
+core_clk edges, one of at least n cycles holds at least n, and each end of the
+gap can be seen up to two edges late. At the pins the limit is therefore a
+window, with the insertion delays of fclkN and core_clk in the lane taken as
+equal:
+
+============================================ ===============================
+rising edges of fclkN                        band
+============================================ ===============================
+at most 158 core_clk cycles apart            stays up
+more than 158 and less than 163 cycles apart stays up or is declared down
+no rising edge for 163 cycles or more        declared down
+============================================ ===============================
+
+A band that is declared down shows it in ``status`` (link bit low, sticky error
+set) from the 165th to the 167th core_clk edge after its last rising edge of
+fclkN, so no earlier than 164 and no later than 167 cycles after that edge.
+The lane's ``link_up`` falls and its ``lane_error`` pulses one edge earlier.
 
 The framer flushes (empties the elastic buffer and restarts the search) when the
 band is enabled, when ``run`` rises, and when the band's link leaves reset.

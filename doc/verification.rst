@@ -104,6 +104,12 @@ status          ``status`` under a mask equals a value, once
 watch           the same in every cycle, and ``cmd_ready`` high in every cycle
 ready           ``cmd_ready`` equals a value
 wait index      fails when the stream is already further than allowed
+gap             one band's fclk holds after its next rising edge, so that the
+                next comes so many core_clk cycles later, with no sample lost.
+                The band must stay up or be declared down as the window in the
+                specification says, with its link bit low and its sticky error
+                set on the 165th to 167th core_clk edge after the last rising
+                edge
 =============== ===============================================================
 
 The still rule follows from the back-end clock gate. Inverse-FFT output ``n``
@@ -201,6 +207,16 @@ sweep            All fclk at 2.823 ns, exactly three core cycles, with phases th
                  each pair rejoins after its release at a midpoint. A block that
                  no band starts does not come out, so blocks need not be
                  contiguous.
+timeout          Band 0 alone, with fclk at 2.823 ns, exactly three core cycles,
+                 and its rising edges 105 ps after a core_clk edge, so a gap of
+                 ``n`` cycles holds exactly ``n`` core_clk edges. Its fclk holds
+                 six times, with rising edges 158 to 163 cycles apart (rule gap).
+                 158 must keep the band up and 163 must declare it down. Those
+                 between may do either, and the run prints each outcome. In the
+                 RTL the band stays up after gaps of up to 160 cycles and is
+                 declared down, on edge 165, after those of 161 and more.
+                 ``tests/test_bench_rules.py`` shows the run failing on RTL
+                 whose timeout counts 157 or 163 cycles.
 ================ ===================================================================
 
 Every run starts with the bring-up sequence (coefficients, control with
@@ -268,15 +284,15 @@ Mutants
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
 logic at each level. The lane's mutants are placed in ``u_lane0`` of the same
 bench. The runs ``signoff run signoff/brc_lane.toml --only bench,mutants`` and
-``signoff run signoff/brc.toml --only bench,mutants``, with the ten runs above,
-give:
+``signoff run signoff/brc.toml --only bench,mutants``, with the eleven runs
+above, give:
 
 ===== ============ ============= ================ ==========
 level caught, all  caught,       proved           check time
                    control       equivalent
 ===== ============ ============= ================ ==========
-lane  30 of 30     18 of 20      3 and 1          253 s
-top   29 of 30     18 of 20      1 and 2          671 s
+lane  30 of 30     18 of 20      3 and 1          161 s
+top   29 of 30     18 of 20      1 and 2          638 s
 ===== ============ ============= ================ ==========
 
 Proved equivalent mutants are replaced by new draws and are not counted.
@@ -365,13 +381,18 @@ open, so the bench cannot check it:
   block at which the band rejoins, within the bounds that the specification
   allows.
 * Lane 107, the enable, timeout and word conditions of ``timeout_hit`` stuck at
-  1. An extra sticky error is set when a word arrives, or the band is disabled,
-  in exactly the cycle in which the idle count reaches 159. Words cross a
-  two-flop synchronizer, so the 160-cycle limit is not defined to the cycle at
-  the ports, and no run aims at it.
+  1. The idle count stops at 160 once the band is down, so the mutant acts
+  only when a word arrives, or the band is disabled, in exactly the cycle in
+  which the count reaches 159. It then declares the band down after 160
+  core_clk edges between rising edges of fclk, where the RTL needs 161. Both
+  lie inside the window that the specification gives for the synchronizer
+  (more than 158 and less than 163 cycles), so the timeout run accepts either.
+  With the mutant on, that run prints band 0 down after its gap of 160 cycles,
+  with the link bit and the sticky error on edge 165 as in the RTL, and passes.
 
-Mutants 97 and 107 were not reproduced by hand; their effects above are read
-from the RTL.
+The effects of mutant 97 above are read from the RTL. Those of mutant 107 are
+from the timeout run with the mutant on (``+signoff_mutant=107`` on the bench
+that ``signoff run signoff/brc_lane.toml --only mutants`` builds).
 
 Scan
 ----

@@ -2,9 +2,19 @@
 # they stand. make final, abstract and brc-final build those databases.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
-LANE_VIEWS ?= build/brc_lane
-LANE_FINAL ?= $(LANE_VIEWS)
-TOP_FINAL ?= build/brc
+# the current release, 1.2, is the ECO's databases; RELEASE=1.1 hands off those
+# of release 1.1
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.1)
+HANDOFF_LANE_VIEWS ?= build/brc_lane
+HANDOFF_TOP ?= build/brc
+HANDOFF_LEF_STAMP ?= $(HANDOFF_TOP)/top_floorplan.stamp
+else
+HANDOFF_LANE_VIEWS ?= build/brc_lane_eco
+HANDOFF_TOP ?= build/brc_eco
+HANDOFF_LEF_STAMP ?= $(HANDOFF_TOP)/top_final.stamp
+endif
+HANDOFF_LANE ?= $(HANDOFF_LANE_VIEWS)
 HANDOFF_CORNERS := SS TT FF
 STA ?= sta
 
@@ -30,8 +40,8 @@ $(HANDOFF_DIR) $(HANDOFF_WORK):
 # The lane's views and the top's stamps are read by content, as the top's own
 # stages read them, so that a hand-off never starts a stage of either level.
 $(HANDOFF_WORK)/views.stamp: FORCE | $(HANDOFF_WORK)
-	@scripts/content_stamp $@ $(LANE_VIEWS)/brc_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/brc_lane_$(corner).lib) \
-	  $(TOP_FINAL)/top_floorplan.stamp $(TOP_FINAL)/top_final.stamp
+	@scripts/content_stamp $@ $(HANDOFF_LANE_VIEWS)/brc_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_VIEWS)/brc_lane_$(corner).lib) \
+	  $(HANDOFF_LEF_STAMP) $(HANDOFF_TOP)/top_final.stamp
 
 # $(call recorded,FILE,STAMP) fails unless the stage of STAMP read exactly this FILE
 recorded = grep -q "^$$(sha256sum < $(1) | cut -c1-64)  .*/$(notdir $(1))$$" $(2) \
@@ -41,57 +51,57 @@ recorded = grep -q "^$$(sha256sum < $(1) | cut -c1-64)  .*/$(notdir $(1))$$" $(2
 # The abstract must be the very file that the top was built on, and the lane's
 # layout the one that the top's final stage merged into its GDS.
 $(HANDOFF_DIR)/brc_lane.lef: $(HANDOFF_WORK)/views.stamp | $(HANDOFF_DIR)
-	@$(call recorded,$(LANE_VIEWS)/brc_lane.lef,$(TOP_FINAL)/top_floorplan.stamp)
-	cp $(LANE_VIEWS)/brc_lane.lef $@
+	@$(call recorded,$(HANDOFF_LANE_VIEWS)/brc_lane.lef,$(HANDOFF_LEF_STAMP))
+	cp $(HANDOFF_LANE_VIEWS)/brc_lane.lef $@
 
-$(HANDOFF_DIR)/brc_lane.gds: $(LANE_FINAL)/6_final.gds $(HANDOFF_WORK)/views.stamp | $(HANDOFF_DIR)
-	@$(call recorded,$<,$(TOP_FINAL)/top_final.stamp)
+$(HANDOFF_DIR)/brc_lane.gds: $(HANDOFF_LANE)/6_final.gds $(HANDOFF_WORK)/views.stamp | $(HANDOFF_DIR)
+	@$(call recorded,$<,$(HANDOFF_TOP)/top_final.stamp)
 	cp $< $@
 
 $(LANE_LIBS): $(HANDOFF_DIR)/brc_lane_%.lib: $(HANDOFF_WORK)/views.stamp | $(HANDOFF_DIR)
-	cp $(LANE_VIEWS)/brc_lane_$*.lib $@
+	cp $(HANDOFF_LANE_VIEWS)/brc_lane_$*.lib $@
 
-$(HANDOFF_DIR)/brc_lane.v: $(LANE_FINAL)/6_final.v | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/brc_lane.v: $(HANDOFF_LANE)/6_final.v | $(HANDOFF_DIR)
 	cp $< $@
 
 # the kit has one set of extraction rules, so every corner gets the same parasitics
-$(LANE_SPEFS): $(LANE_FINAL)/6_final.spef | $(HANDOFF_DIR)
+$(LANE_SPEFS): $(HANDOFF_LANE)/6_final.spef | $(HANDOFF_DIR)
 	cp $< $@
 
 # top
-$(HANDOFF_DIR)/brc.gds: $(TOP_FINAL)/6_final.gds $(HANDOFF_DIR)/brc_lane.gds | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/brc.gds: $(HANDOFF_TOP)/6_final.gds $(HANDOFF_DIR)/brc_lane.gds | $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/brc.v: $(TOP_FINAL)/6_final.v | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/brc.v: $(HANDOFF_TOP)/6_final.v | $(HANDOFF_DIR)
 	cp $< $@
 
-$(TOP_SPEFS): $(TOP_FINAL)/6_final.spef | $(HANDOFF_DIR)
+$(TOP_SPEFS): $(HANDOFF_TOP)/6_final.spef | $(HANDOFF_DIR)
 	cp $< $@
 
 # constraints of both modes, with the mean clock arrival resolved on the final netlist
 # $(call write_sdc,LEVEL,NETLIST,SPEF)
-write_sdc = LEVEL=$(1) LANE_VIEWS=$(LANE_VIEWS) NETLIST=$(2) SPEF=$(3) SDC=$< OUT=$@ \
+write_sdc = LEVEL=$(1) LANE_VIEWS=$(HANDOFF_LANE_VIEWS) NETLIST=$(2) SPEF=$(3) SDC=$< OUT=$@ \
   $(STA) -no_init -no_splash -exit flow/common/handoff_sdc.tcl > $(HANDOFF_WORK)/$(@F).log 2>&1 \
   || { echo "handoff: writing $@ failed, see $(HANDOFF_WORK)/$(@F).log"; exit 1; }; \
   if grep -E "^(Error|Warning [0-9]+: .*\.sdc line)" $(HANDOFF_WORK)/$(@F).log; then rm -f $@; exit 1; fi
 
-$(LANE_SDCS): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc $(LANE_FINAL)/6_final.v $(LANE_FINAL)/6_final.spef \
+$(LANE_SDCS): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc $(HANDOFF_LANE)/6_final.v $(HANDOFF_LANE)/6_final.spef \
     flow/common/handoff_sdc.tcl | $(HANDOFF_WORK)
-	@$(call write_sdc,brc_lane,$(LANE_FINAL)/6_final.v,$(LANE_FINAL)/6_final.spef)
+	@$(call write_sdc,brc_lane,$(HANDOFF_LANE)/6_final.v,$(HANDOFF_LANE)/6_final.spef)
 
-$(TOP_SDCS): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
+$(TOP_SDCS): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc $(HANDOFF_TOP)/6_final.v $(HANDOFF_TOP)/6_final.spef \
     $(HANDOFF_WORK)/views.stamp flow/common/handoff_sdc.tcl | $(HANDOFF_WORK)
-	@$(call write_sdc,brc,$(TOP_FINAL)/6_final.v,$(TOP_FINAL)/6_final.spef)
+	@$(call write_sdc,brc,$(HANDOFF_TOP)/6_final.v,$(HANDOFF_TOP)/6_final.spef)
 
 # generated tables and reports in the documents, each with an optional note on the databases
 PINS_NOTE ?=
-handoff-pins: $(TOP_FINAL)/6_final.def $(LANE_FINAL)/6_final.def
-	python3 scripts/pin_order.py --top-def $(TOP_FINAL)/6_final.def --lane-def $(LANE_FINAL)/6_final.def \
+handoff-pins: $(HANDOFF_TOP)/6_final.def $(HANDOFF_LANE)/6_final.def
+	python3 scripts/pin_order.py --top-def $(HANDOFF_TOP)/6_final.def --lane-def $(HANDOFF_LANE)/6_final.def \
 	  --doc doc/integration.rst $(if $(PINS_NOTE),--note "$(PINS_NOTE)")
 
 CAPTURE_NOTE ?=
 CAPTURE_OUT ?= build/capture_report
-handoff-capture: $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(LANE_FINAL)/6_final.v $(LANE_FINAL)/6_final.spef
-	scripts/capture_report --top-netlist $(TOP_FINAL)/6_final.v --top-spef $(TOP_FINAL)/6_final.spef \
-	  --lane-netlist $(LANE_FINAL)/6_final.v --lane-spef $(LANE_FINAL)/6_final.spef \
+handoff-capture: $(HANDOFF_TOP)/6_final.v $(HANDOFF_TOP)/6_final.spef $(HANDOFF_LANE)/6_final.v $(HANDOFF_LANE)/6_final.spef
+	scripts/capture_report --top-netlist $(HANDOFF_TOP)/6_final.v --top-spef $(HANDOFF_TOP)/6_final.spef \
+	  --lane-netlist $(HANDOFF_LANE)/6_final.v --lane-spef $(HANDOFF_LANE)/6_final.spef \
 	  --out $(CAPTURE_OUT) --report runs/capture_report.rst $(if $(CAPTURE_NOTE),--note "$(CAPTURE_NOTE)")

@@ -37,6 +37,7 @@ COMMAND = 0x20
 CORE_RESET = 0x30
 ADC_RESET = 0x31
 FCLK = 0x32
+GAP = 0x33
 STATUS = 0x40
 READY = 0x41
 WATCH = 0x42
@@ -903,8 +904,47 @@ def sweep():
     return run
 
 
+def timeout():
+    """Gaps in band 0's fclk at both ends of the link timeout's window."""
+    run = Run("timeout", seed=21, fclk_ns=3 * CORE_NS)
+    run.phase_ns = [0.105, 0.115, 0.12, 0.13]
+    run.tables = [coef_table(run.rng)]
+    version = run.new_version(0, 0b0000, enable=0b0001)
+
+    run.start()
+    go = run.bring_up(run.tables[0], 0b0000, enable=0b0001)
+    run.op(ALLOW, set_mask([0b0001]))
+    run.op(MARK)
+    first = run.first_block(go)
+    k = first + 1
+    run.wait_index(run.marker(k))
+    run.status(0x01)
+
+    # Band 0 runs alone, so no window of other bands meets its gap. fclk is
+    # exactly three core cycles and its rising edges lie 105 ps after a core_clk
+    # edge, so a gap of n cycles between rising edges holds exactly n core_clk
+    # edges. The specification keeps a band up for at most 158 and declares it
+    # down for 163 or more; the bench judges every gap against that window.
+    for gap in (158, 159, 160, 161, 162, 163):
+        run.wait_index(run.marker(k) + 20, late=8)
+        run.op(GAP, gap, 0)
+        run.op(WAIT_CYCLES, gap + 180)
+        k += 3
+        run.wait_index(run.marker(k))
+        if gap > 158:
+            run.command(status_clear(0x1))
+            run.op(WAIT_CYCLES, 8)
+        run.status(0x01)
+
+    # the gaps that declare band 0 down cost blocks
+    last = k + 2
+    run.allow(first, last, version, [0b0001])
+    run.finish(run.marker(last), 6)
+    return run
+
+
 RUNS = {run.__name__: run for run in (workload, capacity, join, resets, stop, faults, skew, config,
-                                      overflow, sweep)}
+                                      overflow, sweep, timeout)}
 
 
 def main(names):

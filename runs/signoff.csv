@@ -13,6 +13,20 @@ brc,setup_slack_ns,0.019239
 brc,synth_cells,5970
 brc,timed_endpoints,6504
 brc,wire_length_um,225762
+brc_eco,bench_capacity_gsps,3.7194
+brc_eco,cell_area_um2,1262.73
+brc_eco,core_area_um2,92732
+brc_eco,die_area_um2,95255.9
+brc_eco,excepted_endpoints,98
+brc_eco,exceptions,13
+brc_eco,hold_slack_ns,0.014818
+brc_eco,max_delays_ns,0.941
+brc_eco,period_ns,0.941
+brc_eco,power_mw,221.736
+brc_eco,setup_slack_ns,0.000501
+brc_eco,synth_cells,5970
+brc_eco,timed_endpoints,6504
+brc_eco,wire_length_um,225762
 brc_lane,bench_capacity_gsps,3.7194
 brc_lane,cell_area_um2,8025.44
 brc_lane,core_area_um2,14066.3
@@ -27,3 +41,17 @@ brc_lane,setup_slack_ns,0.003085
 brc_lane,synth_cells,48607
 brc_lane,timed_endpoints,34873
 brc_lane,wire_length_um,281330
+brc_lane_eco,bench_capacity_gsps,3.7194
+brc_lane_eco,cell_area_um2,8028.24
+brc_lane_eco,core_area_um2,14066.3
+brc_lane_eco,die_area_um2,14584.7
+brc_lane_eco,excepted_endpoints,502
+brc_lane_eco,exceptions,18
+brc_lane_eco,hold_slack_ns,0.00323
+brc_lane_eco,max_delays_ns,0.941
+brc_lane_eco,period_ns,0.941
+brc_lane_eco,power_mw,28.518
+brc_lane_eco,setup_slack_ns,0.003111
+brc_lane_eco,synth_cells,48844
+brc_lane_eco,timed_endpoints,34873
+brc_lane_eco,wire_length_um,281573

@@ -10,6 +10,12 @@ module brc_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int DISCARD = 4;
 
+  // link timeout window at the pins, in core_clk cycles (doc/specification.rst)
+  localparam int LINK_UP_GAP = 158;
+  localparam int LINK_DOWN_GAP = 163;
+  localparam int LINK_DOWN_FIRST = 165;
+  localparam int LINK_DOWN_LAST = 167;
+
   // script operations
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_CLOCK = 8'h01;
@@ -27,6 +33,7 @@ module brc_tb;
   localparam logic [7:0] OP_CORE_RESET = 8'h30;
   localparam logic [7:0] OP_ADC_RESET = 8'h31;
   localparam logic [7:0] OP_FCLK = 8'h32;
+  localparam logic [7:0] OP_GAP = 8'h33;
   localparam logic [7:0] OP_STATUS = 8'h40;
   localparam logic [7:0] OP_READY = 8'h41;
   localparam logic [7:0] OP_WATCH = 8'h42;
@@ -154,6 +161,11 @@ module brc_tb;
   longint sample_index [BANDS] = '{default: -1};
   bit adc_late = 1'b0;
 
+  // a gap after the next rising edge, in core_clk cycles up to the rising edge after it
+  int gap_request [BANDS] = '{default: 0};
+  int gap_cycles [BANDS] = '{default: 0};
+  longint gap_cycle [BANDS] = '{default: -1};
+
   // words by launching edge, and the edge last driven on each fclk
   logic [20:0] launched [BANDS][4];
   longint fclk_edge [BANDS] = '{default: -1};
@@ -179,6 +191,14 @@ module brc_tb;
         unit_interval = period / 2.0 * (1.0 + drift_ppm[band] * 1.0e-6);
         origin = origin + unit_interval;
         origin_edge = edge_number;
+      end
+
+      // the clock holds after a rising edge and the stream goes on where it stopped
+      if (gap_request[band] != 0 && edge_number % 2 == 1) begin
+        origin = origin + gap_request[band] * period_ns - 2.0 * unit_interval;
+        gap_cycles[band] = gap_request[band];
+        gap_cycle[band] = cycle;
+        gap_request[band] = 0;
       end
       edge_time = origin + (edge_number - origin_edge) * unit_interval;
 
@@ -296,6 +316,51 @@ module brc_tb;
       end else if (cycle > reset_release_cycle + 6) begin
         ready_awaited = 1'b0;
         fail("cmd_ready still low 6 cycles after core reset release");
+      end
+    end
+  end
+
+  // link gaps, judged once the latest edge on which the band may be declared down has passed
+  longint link_fall [BANDS] = '{default: -1};
+  longint error_rise [BANDS] = '{default: -1};
+
+  task automatic check_gap(input int band);
+    longint edges;
+    edges = cycle - gap_cycle[band];
+    if (link_fall[band] < 0 && !status[band]) begin
+      link_fall[band] = edges;
+    end
+    if (error_rise[band] < 0 && status[4 + band]) begin
+      error_rise[band] = edges;
+    end
+    if (edges <= LINK_DOWN_LAST) begin
+      return;
+    end
+
+    gap_cycle[band] = -1;
+    if (link_fall[band] < 0 && error_rise[band] < 0) begin
+      $display("band %0d up after a gap of %0d cycles between rising edges of fclk", band, gap_cycles[band]);
+      if (gap_cycles[band] >= LINK_DOWN_GAP) begin
+        fail($sformatf("band %0d not declared down by edge %0d after a gap of %0d cycles in fclk",
+                       band, LINK_DOWN_LAST, gap_cycles[band]));
+      end
+    end else begin
+      $display("band %0d down after a gap of %0d cycles between rising edges of fclk, link bit low on edge %0d and sticky error on edge %0d after the last",
+               band, gap_cycles[band], link_fall[band], error_rise[band]);
+      if (gap_cycles[band] <= LINK_UP_GAP) begin
+        fail($sformatf("band %0d declared down after a gap of %0d cycles in fclk", band, gap_cycles[band]));
+      end else if (link_fall[band] < LINK_DOWN_FIRST || error_rise[band] < LINK_DOWN_FIRST ||
+                   link_fall[band] > LINK_DOWN_LAST || error_rise[band] > LINK_DOWN_LAST) begin
+        fail($sformatf("band %0d declared down with link bit low on edge %0d and sticky error on edge %0d, expected edges %0d to %0d",
+                       band, link_fall[band], error_rise[band], LINK_DOWN_FIRST, LINK_DOWN_LAST));
+      end
+    end
+  endtask
+
+  always @(negedge core_clk) begin
+    for (int band = 0; band < BANDS; band++) begin
+      if (gap_cycle[band] >= 0) begin
+        check_gap(band);
       end
     end
   end
@@ -625,6 +690,14 @@ module brc_tb;
           @(negedge core_clk);
         end
         OP_FCLK: fclk_running[field_a] = value[0];
+        OP_GAP: begin
+          if (!status[field_a] || status[4 + field_a]) begin
+            fail($sformatf("gap in fclk of band %0d while its status is not up without error", field_a));
+          end
+          link_fall[field_a] = -1;
+          error_rise[field_a] = -1;
+          gap_request[field_a] = int'(value);
+        end
         OP_STATUS: begin
           if ((status & field_b[7:0]) != field_a) begin
             fail($sformatf("status %b, expected %b under mask %b", status, field_a, field_b[7:0]));

@@ -14,7 +14,7 @@ module reset_x_tb;
   localparam int MID_RESET_CYCLES = 5;
   localparam int TAIL_CYCLES = 200;
   localparam int PHASES = 2;
-  localparam int OUTPUTS = 7;
+  localparam int OUTPUTS = 11;
 
   // Checks start once the reset has reached every control output flop: two
   // synchronizer stages, the lane's reset register and the output register.
@@ -135,13 +135,17 @@ module reset_x_tb;
   end
 
   // output checks, mid-cycle
+  // +acq_data_zero adds acqN_data, which is 0 while acqN_valid is low from release 1.2 on
   string output_name [OUTPUTS] = '{"cmd_ready", "status", "acq0_valid", "acq1_valid", "acq2_valid",
-                                   "acq3_valid", "scan_out"};
+                                   "acq3_valid", "scan_out", "acq0_data", "acq1_data", "acq2_data",
+                                   "acq3_data"};
+  bit acq_data_zero = 1'b0;
   int phase_cycles [PHASES] = '{0, 0};
   int failures [PHASES][OUTPUTS];
   int cycle = 0;
 
   initial begin
+    acq_data_zero = $test$plusargs("acq_data_zero");
     for (int index = 0; index < PHASES; index++) begin
       for (int signal = 0; signal < OUTPUTS; signal++) begin
         failures[index][signal] = 0;
@@ -150,7 +154,7 @@ module reset_x_tb;
   end
 
   // the first failure of each output in each phase is printed, the rest counted
-  task automatic check(int signal, logic [7:0] value, logic [7:0] expected, bit known_only);
+  task automatic check(int signal, logic [23:0] value, logic [23:0] expected, bit known_only);
     if ($isunknown(value) || (!known_only && value !== expected)) begin
       if (failures[phase][signal] == 0) begin
         $display("FAIL %s = %0b at %.3f ns (%s), expected %0b", output_name[signal], value, $realtime,
@@ -170,11 +174,17 @@ module reset_x_tb;
         check(2 + band, 8'(acq_valid[band]), 8'h00, 1'b0);
       end
       check(6, scan_out, 8'h00, 1'b0);
+      if (acq_data_zero) begin
+        for (int band = 0; band < BANDS; band++) begin
+          check(7 + band, acq_data[band], 24'h000000, 1'b0);
+        end
+      end
     end
   end
 
   task automatic report();
     int total = 0;
+    string checked = "control outputs";
     for (int index = 0; index < PHASES; index++) begin
       for (int signal = 0; signal < OUTPUTS; signal++) begin
         if (failures[index][signal] != 0) begin
@@ -185,8 +195,12 @@ module reset_x_tb;
       end
     end
     if (total == 0 && phase_cycles[0] > 0 && phase_cycles[1] > 0) begin
-      $display("RESET-X PASS: control outputs known and at reset values in %0d cycles (%s %0d, %s %0d)",
-               phase_cycles[0] + phase_cycles[1], phase_name[0], phase_cycles[0], phase_name[1], phase_cycles[1]);
+      if (acq_data_zero) begin
+        checked = "control outputs and acqN_data";
+      end
+      $display("RESET-X PASS: %s known and at reset values in %0d cycles (%s %0d, %s %0d)",
+               checked, phase_cycles[0] + phase_cycles[1], phase_name[0], phase_cycles[0],
+               phase_name[1], phase_cycles[1]);
       $finish;
     end
     $display("RESET-X FAIL: %0d failing checks", total);

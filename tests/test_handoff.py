@@ -27,7 +27,7 @@ def setup_levels(tmp_path):
 def run_make(tmp_path, views, lane, top, *targets):
     out = tmp_path / "handoff"
     command = ["make", "--no-print-directory", "-f", "flow/handoff.mk", f"HANDOFF_DIR={out}",
-               f"LANE_VIEWS={views}", f"LANE_FINAL={lane}", f"TOP_FINAL={top}"]
+               f"RELEASE=1.1", f"HANDOFF_LANE_VIEWS={views}", f"HANDOFF_LANE={lane}", f"HANDOFF_TOP={top}"]
     command += [str(out / target) for target in targets]
     return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, check=False), out
 

@@ -12,8 +12,8 @@ CASES = ROOT / "tests" / "cases" / "reset_x"
 WORK = ROOT / "build" / "reset_x"
 
 
-def run_check(rtl_root, out, env=None):
-    command = [sys.executable, str(CHECK), "--rtl-root", str(rtl_root), "--out", str(out)]
+def run_check(rtl_root, out, env=None, extra=()):
+    command = [sys.executable, str(CHECK), "--rtl-root", str(rtl_root), "--out", str(out), *extra]
     return subprocess.run(command, capture_output=True, text=True, check=False, timeout=120, env=env)
 
 
@@ -37,6 +37,28 @@ def test_missing_reset_fails(output):
     assert result.returncode == 1, result.stdout + result.stderr
     assert f"FAIL {output} = " in result.stdout
     assert "RESET-X FAIL" in result.stdout
+
+
+# release 1.1 leaves acqN_data unknown after reset; the patch of release 1.2 zeroes it
+def test_acq_data_zero_fails_on_release_rtl():
+    result = run_check(ROOT, WORK / "acq_data_release", extra=["--acq-data-zero"])
+    assert result.returncode == 1, result.stdout + result.stderr
+    for band in range(4):
+        assert f"FAIL acq{band}_data = " in result.stdout
+    assert "FAIL acq0_valid" not in result.stdout
+    assert "RESET-X FAIL" in result.stdout
+
+
+def test_acq_data_zero_passes_on_eco_rtl():
+    copy = WORK / "acq_data_eco"
+    shutil.rmtree(copy, ignore_errors=True)
+    shutil.copytree(ROOT / "rtl", copy / "rtl")
+    subprocess.run(["patch", "-p1", "-s", "-d", str(copy), "-i", str(ROOT / "eco" / "acq_data_zero.rtl.patch")],
+                   check=True)
+
+    result = run_check(copy, copy / "out", extra=["--acq-data-zero"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "RESET-X PASS: control outputs and acqN_data known" in result.stdout
 
 
 def test_missing_kit_fails():

@@ -1,0 +1,12 @@
+VERSION 5.8 ;
+DESIGN lane ;
+VIAS 1 ;
+    - VIA12_1 + RECT M1 ( -10 -10 ) ( 10 10 ) ;
+END VIAS
+NETS 3 ;
+    - kept ( a Y ) ( b A ) + USE SIGNAL
+      + ROUTED M2 ( 0 0 ) ( 100 * ) ;
+    - changed ( c Y ) ( d A ) + USE SIGNAL ;
+    - single ( e Y ) + USE SIGNAL ;
+END NETS
+END DESIGN
