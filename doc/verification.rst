@@ -118,8 +118,8 @@ output of a block (``n = 63``) arrives four cycles after its last valid sample
 (``n = 59``). Once that block has left and ``run`` is low, no block is in
 flight, the gate is closed and the output register cannot change. The stop run
 sets the rule after each stop and clears it before ``run`` rises. The value
-held is not checked, because the interface leaves ``acqN_data`` open while
-``acqN_valid`` is low.
+held is not checked in release 1.1, whose interface leaves ``acqN_data`` open
+while ``acqN_valid`` is low. Release 1.2 adds the zero rule (`Release 1.2`_).
 
 When a block matches nothing, the testbench prints the nearest expected block
 and its first differing sample with lane and index ``n``.
@@ -393,6 +393,54 @@ open, so the bench cannot check it:
 The effects of mutant 97 above are read from the RTL. Those of mutant 107 are
 from the timeout run with the mutant on (``+signoff_mutant=107`` on the bench
 that ``signoff run signoff/brc_lane.toml --only mutants`` builds).
+
+Release 1.2
+-----------
+
+Release 1.2 changes the lane as an ECO, with patches in ``eco/`` that
+``make eco-sources`` applies to copies of ``rtl/`` and ``tb/`` in ``build/eco``.
+The testbench patch adds one rule, zero, checked in every cycle of every run
+from the fourth cycle of the first core reset on: for each lane, ``acqN_valid``
+must be known, and while it is low ``acqN_data`` must be exactly 0, an unknown
+value included. The configurations ``signoff/brc_lane_eco.toml`` and
+``signoff/brc_eco.toml`` run the bench, gate simulations, coverage and mutants
+on the patched copies, and CI runs the patched bench at the top.
+``tests/test_bench_rules.py`` runs the patched bench on release 1.1's RTL, where
+every run fails at the first discarded sample of the first block (``acq0_data
+00b08d at cycle 1239 with acq0_valid low, expected 0`` in the stop run), and on
+the patched RTL, where it passes. ``scripts/reset_x_check --acq-data-zero``
+also requires every ``acqN_data`` to be 0, and not unknown, after reset. On
+release 1.1's RTL it fails (``acq0_data`` unknown in 90 of the 336 power-up
+cycles), which ``tests/test_reset_x.py`` shows.
+
+The mutant check draws its mutants from the patched RTL. In the development
+runs of ``runs/lane_eco_1_2.rst`` and ``runs/top_eco_1_2.rst`` it gives:
+
+===== ============ ============= ===================================
+level caught, all  caught,       survivors
+                   control
+===== ============ ============= ===================================
+lane  29 of 30     18 of 20      5 (all), 97 and 107 (control)
+top   29 of 30     17 of 20      14 (all), 95, 105 and 109 (control)
+===== ============ ============= ===================================
+
+Lane 97 and 107 and top 95 are the survivors of release 1.1 described above,
+and top 14 is release 1.1's top 13 (``timer_bank[1]``). Three survivors are new
+or changed by the patch, and each acts only on the back-end clock gate or on
+``acqN_data`` while ``acqN_valid`` is low:
+
+* Lane 5 and top 105 keep the back-end gate open after the last block
+  (``!back_block_in`` inverted where the block count steps down, and
+  ``back_tail != 0`` stuck at 1). Release 1.1 caught both with the still rule,
+  because the gated output register then kept loading. With the patch the
+  output is that register gated by ``acqN_valid``, and ``acqN_valid`` comes from
+  the ungated clock and needs a block in the back end, so every port is the
+  same whether the gate is open or not. They change power only.
+* Top 109 gates lane 3's back end two cycles early after the last block of a
+  stop. In release 1.1 ``acq3_data`` then held ``z[61]`` in place of ``z[63]``.
+  With the patch both read 0, so no port changes.
+
+The design does not change for any of them.
 
 Scan
 ----

@@ -118,7 +118,13 @@ optimistic to 2.9 ps pessimistic on this path. The remainder was not
 traced.
 
 ``flow/common/abstract.tcl`` is unchanged, so release 1.1's views rebuild
-exactly. The new script is not yet in the Makefile's abstract rule.
+exactly. ``flow/eco.mk`` runs the new script after it for each of the ECO
+lane's three views (SS, FF and TT), so release 1.2's views carry the derates.
+On them the top's sign-off reads +0.50 ps of setup at ``u_lane3/coef_data[63]``
+and flat timing of release 1.2 +3.1 ps on its worst path, so the views are now
+about 2.6 ps pessimistic against flat timing (``runs/top_eco_1_2.rst``). The
+top keeps its 20 ps of setup into the lanes from its repair stage, and that
+margin is what the derate takes.
 
 Commands
 --------
@@ -138,10 +144,11 @@ Commands
 Not checked
 -----------
 
-The TT view was not written again. No top timing or sign-off ran on the new
-views, so their effect on the top's repair and on hold at the lane inputs
-(up to 21.5 ps more at SS, 12.3 ps at FF) is not known. The eco script's own
-check (figures without derates against the view) stopped, as it should, on
+The TT view was first written with the derates in the ECO's own build
+(``abstract: derates on 883 setup and hold figures of brc_lane_TT.lib, largest
++86.06 ps``). The top's hold at the lane inputs, up to 21.5 ps harder at SS
+and 12.3 ps at FF, kept its release figures, since the worst hold paths end
+at SRAM inputs. The eco script's own check (figures without derates against the view) stopped, as it should, on
 an SS view that already carried the derates (``abstract: adc_frame rise
 hold to fclk rise reads 41.53028 without derates, the view 48.76931``), but
 it has no test in ``tests/`` yet. A first version looked for paths from unclocked inputs, as

@@ -145,3 +145,9 @@ def test_estimate_never_passes(tmp_path):
                          "--no-parasitics")
     assert result.returncode not in (0, 1, 2), result.stdout + result.stderr
     assert "ESTIMATE" in result.stdout
+
+
+def test_report_of_another_design_cannot_measure(tmp_path):
+    result = run_targets(tmp_path, "ir", top_report=CASES / "ir_lane.json")
+    assert result.returncode != 0
+    assert "is not a report of brc" in result.stdout + result.stderr

@@ -16,25 +16,44 @@ cells coloured by unit, the coefficient tables in the spine, the band buffer
 SRAMs along the south edge, the hatched keep-out and the M7 straps
 (`scripts/layout_picture.py top` on the final DEFs of both levels).
 
-**The fourth pass is signed off at both levels.** The lane `brc_lane` gives
-SIGNOFF PASS (`runs/lane_fourth_pass.rst`), and the top `brc`, built on that
-lane's final views, gives SIGNOFF PASS as well (`runs/top_fourth_pass.rst`).
-The own scripts pass: scan shift through all 10 chains, the four-state reset
-simulation, the targets (utilization, SLVT, insertion and skew, the capture
-window of every band, the IR sum) and flat timing across both levels. The
-lane was built with the flow of commit `c18ee4f`; the top was built from
-synthesis with that of `7d79ca8`, and its repair stage after routing and its
-final stage ran again at `9c52ace`, which keeps 20 ps of setup on the paths
-into the lanes. Release 1.1 (tag `v1.1`) is the
-fourth pass: `signoff run --release` gives SIGNOFF PASS at both levels
-(`runs/release_1_1.rst`). Release 1.0 (tag `v1.0`, commit `43b73f2`) was the
-third pass and was not signed off (`runs/release_1_0.rst`). The RTL is the one
-frozen at commit `4f9db92`, with two later changes, each made for a report:
+**Release 1.2 is current.** It is release 1.1 with one functional change,
+made as an ECO on release 1.1's routed databases: each `acqN_data` is 0 in
+every cycle in which `acqN_valid` is low, so the acquisition memory sees a fixed
+value on an idle bus and the 96 north data outputs do not toggle between
+blocks (`doc/interface.rst`). Release 1.1's RTL and flow scripts are unchanged,
+so `make` still rebuilds its databases exactly. The RTL and testbench change
+are patches in `eco/`, which make applies to copies in `build/eco`. The lane's
+ECO stage synthesizes the patched RTL, copies the changed outputs' cones into
+release 1.1's routed lane (37 cells in, 24 out, none moved), routes the 62
+changed nets with every other wire held as it is, and writes the lane's GDS,
+LEF and Liberty views again; the new views carry the lane's own on-chip
+variation, which release 1.1's leave out (`runs/view_derates.rst`). The top is
+release 1.1's, netlist, placement and wiring unchanged, checked again on the
+new lane views and GDS (`runs/lane_eco_1_2.rst`, `runs/top_eco_1_2.rst`).
+
+| release | commit | what | status |
+|---|---|---|---|
+| 1.2 | see `runs/release_1_2.rst` | release 1.1 with the acq_data ECO | signed off at both levels |
+| 1.1 | `567fda6` | the fourth pass | signed off at both levels (`runs/release_1_1.rst`) |
+| 1.0 | `43b73f2` | the third pass | not signed off (`runs/release_1_0.rst`) |
+
+Both current releases rebuild from a clean checkout with one command,
+`make signoff THREADS=13`: it builds release 1.1 to GDS at both levels, runs
+the sign-off command and the own scripts on it, then builds the ECO of release
+1.2 on those databases and runs the same on it (`runs/release_1_2.rst` records
+the run, its commit and its verdicts). The ECO's placement and routing
+sessions run on 8 threads whatever `THREADS` says, so that it repeats exactly.
+`make handoff` writes release 1.2's views; `make handoff RELEASE=1.1` those of
+release 1.1.
+
+The RTL is the one frozen at commit `4f9db92`, with two later changes, each
+made for a report, and the ECO patch of release 1.2:
 
 | change | commit | reason |
 |---|---|---|
 | the bank assertion in `block_buffers` leaves out the edge at time 0 | `3447370` | it fired before reset had acted (`runs/signoff_logic_preview.rst`); synthesis ignores assertions |
 | the elastic buffer picks its read row by a one-hot register beside the read pointer | `52abbf8` | the pointer's fan-out to 64 rows set the lane's worst path, -57.1 ps at sign-off (`runs/signoff_first_pass.rst`); bench, equivalence and gate simulation again in every later sign-off run |
+| `end_discard` gates its output register with `acq_valid` (`eco/acq_data_zero.rtl.patch`) | release 1.2 | acq_data reads 0 while not valid |
 
 The floorplan fixes the die at 533.736 x 178.470 um (95,256 um2) and the lane
 at 112.536 x 129.600 um (14,585 um2); both stand as goals in the locked limits.
