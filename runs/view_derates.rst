@@ -146,12 +146,13 @@ Not checked
 
 The TT view was first written with the derates in the ECO's own build
 (``abstract: derates on 883 setup and hold figures of brc_lane_TT.lib, largest
-+86.06 ps``). The top's hold at the lane inputs, up to 21.5 ps harder at SS
-and 12.3 ps at FF, kept its release figures, since the worst hold paths end
-at SRAM inputs. The eco script's own check (figures without derates against the view) stopped, as it should, on
-an SS view that already carried the derates (``abstract: adc_frame rise
-hold to fclk rise reads 41.53028 without derates, the view 48.76931``), but
-it has no test in ``tests/`` yet. A first version looked for paths from unclocked inputs, as
-``write_timing_model`` does, and ``find_timing_paths`` returned none. A
-filtered path search before a full timing update ran for more than 30 min
-and was stopped.
++86.06 ps``). The top's worst hold stayed at its release figure (+14.8 ps at
+FF, into an SRAM), so no lane input became the worst hold path with figures up
+to 21.5 ps harder at SS and 12.3 ps at FF. The slack at each lane input was
+not listed. The eco script's own check (figures without derates against the
+view) stopped, as it should, on an SS view that already carried the derates
+(``abstract: adc_frame rise hold to fclk rise reads 41.53028 without derates,
+the view 48.76931``), but it has no test in ``tests/`` yet. A first version
+looked for paths from unclocked inputs, as ``write_timing_model`` does, and
+``find_timing_paths`` returned none. A filtered path search before a full
+timing update ran for more than 30 min and was stopped.

@@ -101,19 +101,25 @@ estimates.
 
 ## Open items and margins
 
-No item is open at sign-off; `signoff/pending` is empty. Weak points, each
-measured on the fourth pass:
+No item is open at sign-off; `signoff/pending` is empty. Weak points of
+release 1.2, each measured on its databases:
 
-- Shift hold at the lane's FF corner has 1.6 ps to spare, at the chain head
-  behind `scan_in[1]`; setup of the lane has 3.1 ps.
-- The lane's views hold single setup and hold figures at their data inputs
-  and, as read from flat timing, leave out about 17 ps of the lane's own
-  on-chip-variation derate on the paths into coef_data; the top's repair
-  after routing keeps 20 ps of setup on every path into a lane input for it.
-  The derate reading is an inference from the two timings, not a
-  measurement of the views.
-- Mutants: three survivors at the top and two in the lane, each with its
-  reason in `doc/verification.rst`.
+- The top's setup has 0.5 ps to spare, into lane 3's `coef_data[63]`, on the
+  new lane views, which carry the lane's own derate. Flat timing of the same
+  chip reads +3.1 ps on its worst path, so the views are about 2.6 ps
+  pessimistic there (`runs/view_derates.rst`). The top's 20 ps of setup into
+  the lanes, kept by its repair stage for that derate, is what it took.
+- The lane's setup has 3.1 ps to spare and its shift hold at FF 3.2 ps. The
+  acq outputs now have 14.3 ps of setup against their 510 ps budget, where
+  release 1.1 had 155.6 ps (`runs/lane_eco_1_2.rst`).
+- DRC runs on a drawn fifth of the windows. The windows that hold the ECO's
+  new cells and rerouted nets, and the seeds that checked them, are listed in
+  `runs/release_1_2.rst`.
+- Mutants: survivors at both levels, three of them new with the ECO, each
+  with its reason in `doc/verification.rst`.
+- `flow/eco/abstract.tcl` stops when a view's figure without derates differs
+  from its own measurement, which was seen once on a view that already
+  carried the derates, but no test in `tests/` plants that fault.
 
 ## Using it
 
@@ -127,14 +133,15 @@ The test command, which CI runs through `.ci/run`:
     bash scripts/ci
 
 It runs the model and own checks (pytest), the bench, mutants, coverage and
-design checks of both levels, the lane's flow through global placement with its
-constraint checks, the early sign-off runs of both levels, the floorplan check
-and the scan shift simulation, in two tracks side by side (benches, and flow),
-the benches on a third of `THREADS` (default 12) and the flow on the rest.
-On a clean clone of commit 8152b45 with the machine otherwise idle it passed
-all 11 steps in 14 min 15 s. On a clean clone of commit b3a415e, at THREADS=4
-and the lowest priority beside both release runs, it passed all 11 in 32 min
-46 s.
+design checks of both levels, the patched bench of release 1.2 at the top, the
+lane's flow through global placement with its constraint checks, the early
+sign-off runs of both levels, the floorplan check and the scan shift
+simulation, in two tracks side by side (benches, and flow), the benches on a
+third of `THREADS` (default 12) and the flow on the rest. On a clean clone of
+commit 8152b45 with the machine otherwise idle it passed all 11 steps of that
+time in 14 min 15 s. On a clean clone of commit adadd70, at THREADS=4 and the
+lowest priority beside a `make signoff` run at 13 threads, it passed all 12 in
+37 min 6 s.
 
 The flow is driven by make, one level at a time:
 
@@ -143,17 +150,22 @@ The flow is driven by make, one level at a time:
     make abstract LEVEL=brc_lane     # LEF and one Liberty view per corner
     make brc-synth brc-place         # the top, with the lane's views; also brc-cts, brc-grt, brc-route, brc-final
     make brc-check                   # floorplan and scan targets
-    make signoff                     # both levels to GDS, the sign-off command with --record and the own checks (hours)
-    make handoff                     # views, netlists, SPEF and SDC of both levels into build/handoff
+    make eco                         # release 1.2: the ECO on release 1.1's databases (eco-lane, eco-top)
+    make signoff                     # release 1.1 and its ECO to GDS, the sign-off command with --record and the own checks (hours)
+    make handoff                     # views, netlists, SPEF and SDC of both levels of release 1.2 into build/handoff (RELEASE=1.1 for 1.1)
     make handoff-pins handoff-capture   # pin-order tables in doc/integration.rst, runs/capture_report.rst
 
 The repair stage after routing (`make route`) swaps cells between
 threshold-voltage flavours only and leaves every wire as routed
-(`runs/lane_eco.rst`). Own checks beside the flow: `scripts/scan_shift_check`,
-`scripts/reset_x_check`, `scripts/flat_timing`, `scripts/targets`,
-`scripts/sync_cone_check build/brc_lane/6_final.v` (the proof of the
-shift-mode hold exception at the synchronizers) and
-`scripts/layout_picture.py` (the pictures in `doc/images`).
+(`runs/lane_eco.rst`). The functional ECO of release 1.2 places and routes
+new cells instead (`runs/lane_eco_1_2.rst`). Own checks beside the flow:
+`scripts/scan_shift_check`, `scripts/reset_x_check` (with `--acq-data-zero`
+on the patched RTL), `scripts/flat_timing`, `scripts/targets`,
+`scripts/capture_report`, `scripts/sync_cone_check build/brc_lane/6_final.v`
+(the proof of the shift-mode hold exception at the synchronizers),
+`scripts/eco_drc_windows` (which DRC windows hold the ECO's changes, and
+which runs checked them) and `scripts/layout_picture.py` (the pictures in
+`doc/images`).
 
 Documents: `doc/specification.rst` (the design, its arithmetic, clocking and
 floorplan), `doc/interface.rst` (ports, packets, registers and the outcome of
