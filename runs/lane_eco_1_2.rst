@@ -92,6 +92,16 @@ every marker on a rerouted net, up to five rounds. The markers went from 4 to
 Result
 ------
 
+.. image:: ../doc/images/brc_lane_eco.png
+
+The ECO's new cells and rerouted wires in the lane (``scripts/layout_picture.py
+lane build/brc_lane_eco/6_final.def doc/images/brc_lane_eco.png --changes
+build/brc_lane_eco/reports/eco_changes.tsv``). The NOR2 gates stand where the
+inverters before the acq_data port buffers stood, along the north edge, and
+``acq_valid``'s new branch runs from its register's buffer up the lane's west
+half and along the north edge to them.
+
+
 ================================= ============== ==============
 figure                            release 1.1    ECO
 ================================= ============== ==============

@@ -29,6 +29,7 @@ FIXED_COLOURS = {CLOCK_TREE: "#3a3a3a", SMALL_UNITS: "#7f7f7f", PORT_BUFFERS: "#
 HEAT = ["#440154", "#482878", "#3e4989", "#31688e", "#26828e",
         "#1f9e89", "#35b779", "#6ece58", "#b5de2b", "#fde725"]
 OVERFLOW = "#e8112d"
+FADED = "#d9d9d9"
 
 Component = namedtuple("Component", "name master x y orient")
 Net = namedtuple("Net", "name instances clock port")
@@ -386,6 +387,19 @@ def unit_entries(order, colours, levels, counts):
     return [(f"{unit} own logic" if unit in levels else unit, colours[unit]) for unit in order if counts.get(unit)]
 
 
+def read_changes(path):
+    # boxes in um from flow/eco/changes.tcl, returned in DEF units
+    boxes = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 6 or fields[0] not in ("cell", "wire"):
+            raise PictureError(f"{path}:{number}: unparsed line")
+        boxes.append(tuple(float(value) * 1000 for value in fields[2:]))
+    if not boxes:
+        raise PictureError(f"{path} lists no change")
+    return boxes
+
+
 def lane_picture(arguments):
     macros = read_macros(arguments.lef or kit_lefs())
     lane = Design(arguments.lane_def)
@@ -408,14 +422,25 @@ def lane_picture(arguments):
     canvas.layer("text", "#000000")
     canvas.layer("cover", "#ffffff")
 
+    changes = read_changes(arguments.changes) if arguments.changes else []
+    if changes:
+        canvas.layer("faded", FADED)
+        canvas.layer("change", OVERFLOW)
     for cell, label in zip(cells, labels):
-        canvas.box(("unit", label), footprint(cell, macros))
+        canvas.box("faded" if changes else ("unit", label), footprint(cell, macros))
+    # wires of 18 nm are widened to two pixels so that they show
+    grow = 1.0 * scale
+    for x0_change, y0_change, x1_change, y1_change in changes:
+        canvas.box("change", (x0_change - grow, y0_change - grow, x1_change + grow, y1_change + grow))
     canvas.outline("outline", lane.die, 1.5 * scale)
 
     legend_x = x1 + 25 * scale
     canvas.text(f"{lane.name} ({lane.path.name})", legend_x, y1 - text_height, text_height)
-    canvas.legend(unit_entries(order, colours, [lane.name], Counter(labels)),
-                  legend_x, y1 - 3.5 * text_height, 1, 0, text_height)
+    if changes:
+        entries = [("unchanged cells", FADED), ("ECO cells and wires", OVERFLOW)]
+    else:
+        entries = unit_entries(order, colours, [lane.name], Counter(labels))
+    canvas.legend(entries, legend_x, y1 - 3.5 * text_height, 1, 0, text_height)
 
     frame = (x0 - 10 * scale, y0 - 10 * scale, x0 + scale * (arguments.width - 10), y1 + 10 * scale)
     canvas.save(arguments.png, frame, arguments.width)
@@ -705,6 +730,7 @@ def main():
     lane.add_argument("lane_def")
     lane.add_argument("png")
     lane.add_argument("--width", type=int, default=900)
+    lane.add_argument("--changes", help="eco_changes.tsv of an ECO: its cells and wires are drawn over faded cells")
 
     congestion = commands.add_parser("congestion", help="global-route congestion of a database")
     congestion.add_argument("odb", help="database after global route (5_1_grt.odb or later)")

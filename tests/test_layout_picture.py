@@ -71,6 +71,28 @@ def test_lane_without_unit_names_fails(tmp_path):
     assert not png.exists()
 
 
+def test_lane_with_eco_changes_draws_them_over_faded_cells(tmp_path):
+    changes = tmp_path / "changes.tsv"
+    changes.write_text("cell\teco_1\t2.0\t2.0\t4.0\t3.0\nwire\tn\t5.0\t1.0\t5.1\t9.0\n")
+    png = tmp_path / "lane.png"
+    result = run("lane", str(CASES / "lane.def"), str(png), "--changes", str(changes), *LEFS)
+    assert result.returncode == 0, result.stderr
+    colours = colours_in(png)
+    for colour in (layout_picture.FADED, layout_picture.OVERFLOW):
+        assert int(colour[1:], 16) in colours, colour
+    assert int(layout_picture.PALETTE[0][1:], 16) not in colours
+
+
+def test_lane_with_unparsed_changes_fails(tmp_path):
+    changes = tmp_path / "changes.tsv"
+    changes.write_text("cell eco_1 2 2 4 3\n")
+    png = tmp_path / "lane.png"
+    result = run("lane", str(CASES / "lane.def"), str(png), "--changes", str(changes), *LEFS)
+    assert result.returncode == 1
+    assert "unparsed line" in result.stderr
+    assert not png.exists()
+
+
 def test_top_draws_lanes_srams_keepout_and_m7(tmp_path):
     png = tmp_path / "top.png"
     result = run("top", str(CASES / "top.def"), str(CASES / "lane.def"), str(png), *LEFS)

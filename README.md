@@ -14,7 +14,8 @@ and the top `brc`, with 18 SRAMs.
 The routed top of the fourth pass with its four routed lanes (R0, R0, MY, MY),
 cells coloured by unit, the coefficient tables in the spine, the band buffer
 SRAMs along the south edge, the hatched keep-out and the M7 straps
-(`scripts/layout_picture.py top` on the final DEFs of both levels).
+(`scripts/layout_picture.py top` on the final DEFs of both levels of release
+1.1; release 1.2 changes 37 cells in each lane and none at the top).
 
 **Release 1.2 is current.** It is release 1.1 with one functional change,
 made as an ECO on release 1.1's routed databases: each `acqN_data` is 0 in
@@ -58,9 +59,10 @@ made for a report, and the ECO patch of release 1.2:
 The floorplan fixes the die at 533.736 x 178.470 um (95,256 um2) and the lane
 at 112.536 x 129.600 um (14,585 um2); both stand as goals in the locked limits.
 
-Placed instances: the fourth pass places 234,711 instances without fill and
-decap, four lanes of 55,018 (53,126 cells and 1,892 taps), 11,437 cells
-and 3,184 taps at the top and the 18 SRAMs, against an estimate of 133,000.
+Placed instances: release 1.2 places 234,763 instances without fill and
+decap, four lanes of 55,031 (53,139 cells and 1,892 taps), 11,437 cells
+and 3,184 taps at the top and the 18 SRAMs, against an estimate of 133,000
+(release 1.1: 234,711).
 The lane is nearly twice its estimate of 30,000: each lane holds 8,673 flops,
 all of them scan flops, and the FFTs' and the correction's arithmetic maps
 to many small ASAP7 cells (48,607 cells after synthesis); the clock tree,
@@ -69,35 +71,39 @@ estimate of 13,000; 2,400 of its cells are hold buffers of its 20 ps margin.
 
 ## Targets and results
 
-Figures come from the runs named, at SS (0.63 V, 100 C) with 5% OCV and
-30 ps setup uncertainty unless stated. Sign-off figures are those of the
-fourth pass (`runs/lane_fourth_pass.rst`, `runs/top_fourth_pass.rst`).
-Figures on paths through the SRAMs rest on their typical-only view and are
-estimates.
+Figures are those of release 1.2, from the runs named, at SS (0.63 V, 100 C)
+with 5% OCV and 30 ps setup uncertainty unless stated. The sign-off and own
+script figures come from the clean `make signoff THREADS=13` run of commit
+`1da21a1` (`runs/release_1_2.rst`). Figures on paths through the SRAMs rest on
+their typical-only view and are estimates. Release 1.1's figures are in
+`runs/release_1_1.rst` and the records it names.
 
 | target | required | measured | run |
 |---|---|---|---|
 | capacity | 3.718 GS/s | 3.7194 GS/s | bench `test=capacity` in both sign-off runs |
-| bench runs, RTL and gates | all pass | lane 15 of 15, top 18 of 18; gate simulation 20 of 20 at both | `signoff run` (fourth pass) |
+| bench runs, RTL and gates | all pass | lane 16 of 16, top 19 of 19; gate simulation 22 of 22 at both | `signoff run` |
+| acq_data 0 while acq_valid is low | every cycle of every run | met at both levels, RTL and gates | the bench's zero rule (`doc/verification.rst`) |
 | coverage, lines and branches | 90% | lane 99.1%, 98.7%; top 99.4%, 98.5% | `signoff run` |
-| mutants caught, all and control | 85%, 70% | lane 30 of 30 and 18 of 20, top 29 of 30 and 18 of 20 | `signoff run`, with the sweep run (`doc/verification.rst`) |
-| equivalence, RTL match, crossings | pass | pass at both levels | `signoff run` |
-| lane cells (synthesis) | 60,000 (30,000 estimated) | 48,607 | `runs/lane_fourth_pass.rst` |
-| top cells (final, without lanes, SRAMs and taps) | 26,000 (13,000 estimated) | 11,437 | `runs/top_fourth_pass.rst` |
-| lane setup and hold, SS/FF | met | setup +3.09 ps, hold +8.8 ps (func), +1.56 ps (shift) | lane `signoff run` slack |
-| top setup and hold, SS/FF | met | setup +19.2 ps, hold +14.8 ps (FF, lane 3's bin_addr into an SRAM, an estimate) | top `signoff run` slack |
-| flat timing, both modes, SS and FF | met | func SS setup +3.1 ps, hold +25.4 ps; func FF hold +8.1 ps; shift setup +528.9 ps and hold +29.9 ps at SS, hold +11.8 ps at FF | `scripts/flat_timing` |
-| lane utilization | at most 58% (final) | 57.4% | `scripts/targets` |
+| mutants caught, all and control | 85%, 70% | lane 29 of 30 and 18 of 20, top 29 of 30 and 17 of 20 | `signoff run` (`doc/verification.rst`) |
+| equivalence, RTL match, crossings | pass | pass at both levels, against the patched RTL | `signoff run` |
+| ECO size, lane | goals set from the patch | 37 cells added, 24 removed, 0 moved, 62 nets rerouted | `signoff run` frozen and goals |
+| ECO, top | nothing changed | netlist, placement and wiring of M1 to M9 as release 1.1 | `signoff run` frozen and goals |
+| lane cells (synthesis) | 60,000 (30,000 estimated) | 48,844 | `runs/lane_eco_1_2.rst` |
+| top cells (final, without lanes, SRAMs and taps) | 26,000 (13,000 estimated) | 11,437 | `runs/top_eco_1_2.rst` |
+| lane setup and hold, SS/FF | met | setup +3.11 ps, hold +8.8 ps (func), +3.23 ps (shift) | lane `signoff run` slack |
+| top setup and hold, SS/FF | met | setup +0.50 ps (on views with the lane's derate), hold +14.8 ps (FF, lane 3's bin_addr into an SRAM, an estimate) | top `signoff run` slack |
+| flat timing, both modes, SS and FF | met | func SS setup +3.1 ps, hold +25.5 ps; func FF hold +8.1 ps; shift setup +528.9 ps and hold +29.9 ps at SS, hold +11.5 ps at FF | `scripts/flat_timing` |
+| lane utilization | at most 58% (final) | 57.5% | `scripts/targets` |
 | channels between lanes | at most 12 um | 11.88 um | `scripts/targets` |
 | SLVT share | at most 32% | lane 16.3%, top 16.0% | `scripts/targets` |
-| core_clk insertion | at most 595 ps | 515.6 ps at SS, 330.6 ps at FF | `scripts/targets` |
+| core_clk insertion | at most 595 ps | 515.6 ps at SS, 330.7 ps at FF | `scripts/targets` |
 | core_clk skew | 100 ps, 80 ps in a lane | 68.0 ps chip, 33.6 ps in each lane (SS) | `scripts/targets` |
 | fclk insertion and skew | 200 ps; 25 ps | 149.8 to 174.4 ps; 13.0 to 17.4 ps over each band's 42 capture flops | `scripts/targets` |
-| per-lane capture | within 30 ps of the band median, window met | at most 26.2 ps (band 1 at SS); windows met at SS and FF, least slack 355.9 ps setup, 346.9 ps hold | `make handoff-capture`, `runs/capture_report.rst` |
+| per-lane capture | within 30 ps of the band median, window met | at most 26.1 ps (band 1 at SS); windows met at SS and FF, least slack 355.9 ps setup, 346.9 ps hold | `scripts/capture_report`, `runs/capture_report.rst` |
 | scan shift through every chain | every chain | 10 of 10 on the final netlists | `scripts/scan_shift_check` |
-| no control output unknown after reset | none | none in 541 cycles | `scripts/reset_x_check` |
+| no control output unknown after reset, acq_data 0 | none | none in 541 cycles | `scripts/reset_x_check --acq-data-zero` |
 | static IR drop | 1.0% lane, 1.5% top; 2.5% summed | lane 0.375% VDD, 0.342% VSS; top 1.343% VDD, 1.330% VSS; summed 1.72% and 1.67% | `signoff run` ir, `scripts/targets --only ir` |
-| routing, DRC, LVS | clean | clean at both levels (DRC 258 rules) | `signoff run` |
+| routing, DRC, LVS | clean | clean at both levels (DRC 258 rules) | `signoff run`, DRC windows of the ECO in `runs/release_1_2.rst` |
 
 ## Open items and margins
 
