@@ -16,7 +16,7 @@ layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("lane")
 x0, y0, x1, y1 = (float(value) for value in sys.argv[2:6])
-for layer in (19, 21, 30):
+for layer in [int(value) for value in sys.argv[6].split(",")]:
     index = layout.layer(layer, 0)
     top.shapes(index).insert(db.DBox(x0, y0, x1, y1))
 top.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, 40, 20))
@@ -24,14 +24,14 @@ layout.write(sys.argv[1])
 """
 
 
-def make_run(folder, windows, status="pass"):
+def make_run(folder, windows, status="pass", layers="19,25,30"):
     drc = folder / "drc"
     drc.mkdir(parents=True)
     for number, (column, row) in enumerate(windows):
         box = [column * 10 - 0.6, row * 10 - 0.6, column * 10 + 10.6, row * 10 + 10.6]
         box = [max(box[0], 0), max(box[1], 0), min(box[2], 40), min(box[3], 20)]
-        subprocess.run([KLAYOUT_PYTHON, "-c", WRITE_WINDOW, str(drc / f"window{number}.gds"), *map(str, box)],
-                       check=True)
+        subprocess.run([KLAYOUT_PYTHON, "-c", WRITE_WINDOW, str(drc / f"window{number}.gds"), *map(str, box),
+                        layers], check=True)
     notes = [f"the deck ran on {len(windows)} of the die's 8 windows; --seed draws others"]
     (folder / "report.json").write_text(json.dumps({"checks": {"drc": {"status": status, "notes": notes}}}))
 
@@ -63,6 +63,14 @@ def test_a_changed_window_left_unchecked_fails(tmp_path):
     result = run(tmp_path, "wire\tn\t25\t15\t27\t16\n", ("1", tmp_path / "seed1"))
     assert result.returncode == 1
     assert "window column 2 row 1: not checked" in result.stdout
+
+
+def test_a_window_without_vias_or_m2_checks_nothing(tmp_path):
+    make_run(tmp_path / "seed1", [(0, 0)], layers="19,30")
+    result = run(tmp_path, "cell\ta\t1\t1\t2\t2\n", ("1", tmp_path / "seed1"))
+    assert result.returncode == 1
+    assert "seed 1: 1 windows without vias or M2 are left out" in result.stdout
+    assert "window column 0 row 0: not checked" in result.stdout
 
 
 def test_an_unparsed_change_cannot_run(tmp_path):
