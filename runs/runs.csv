@@ -67,3 +67,8 @@ top_fourth_grt,brc,5_1_grt,0.48,0.0,19.91,1,,11459,64118.1,top_fourth_pass.rst
 top_fourth_route,brc,5_2_droute,-29.64,-142.9,14.82,,0,11459,64118.1,top_fourth_pass.rst
 top_fourth_final,brc,6_final,0.31,0.0,14.82,,0,11459,64118.1,top_fourth_pass.rst
 top_fourth_signoff,brc,signoff,0.31,,14.8,,0,11437,,top_fourth_pass.rst
+lane_eco_first_copy,brc_lane,6_final,-78.70,,,,,53129,,lane_eco_1_2.rst
+lane_eco_dev_signoff,brc_lane,signoff,3.11,,3.23,,0,53139,8028.2,lane_eco_1_2.rst
+top_eco_dev_signoff,brc,signoff,0.50,,14.8,,0,11437,,top_eco_1_2.rst
+rebuild_1_1_lane_signoff,brc_lane,signoff,3.09,,1.56,,0,53126,8025.4,release_1_2.rst
+rebuild_1_1_top_signoff,brc,signoff,20.28,,15.27,,0,11550,,release_1_2.rst

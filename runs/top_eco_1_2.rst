@@ -15,6 +15,12 @@ the goals require. The lane abstract that the database reads is the ECO
 lane's: its pins are release 1.1's, and its obstructions follow the new
 wiring.
 
+The runs in this record were made on the top in ``build/brc``, which is the
+top signed off for release 1.1. That top was built in another folder and
+moved there, and make rebuilds a different one, which misses the slew limit
+at FF on one net (``runs/release_1_2.rst``). The clean rebuild's sign-off of
+this configuration, on the rebuilt top, is in that record too.
+
 Timing on the new views
 -----------------------
 

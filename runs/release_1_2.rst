@@ -1,0 +1,155 @@
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with the acq_data ECO (``runs/lane_eco_1_2.rst``,
+``runs/top_eco_1_2.rst``): each ``acqN_data`` is 0 in every cycle in which
+``acqN_valid`` is low. It is built by ``make signoff`` from a clean checkout,
+which builds release 1.1 first and the ECO on its databases.
+
+Clean rebuild
+-------------
+
+``make signoff THREADS=13`` ran on a fresh clone of commit ``1da21a1`` in a
+folder of its own, from 03:21 UTC, with other work beside it at a lower
+priority. A first run on ``adadd70`` was stopped after 22 minutes, because
+``scripts/targets`` took the ECO configurations' reports for those of another
+design (fixed in ``1da21a1``). The steps and the lines they printed:
+
+==================== ======== ===============================================================
+step                 time     result
+==================== ======== ===============================================================
+build_brc_lane       5,560 s  ok
+build_brc            1,732 s  ok
+signoff_brc_lane     515 s    SIGNOFF PASS brc_lane: 26 passed
+signoff_brc          935 s    SIGNOFF FAIL brc: 27 passed; failed: electrical
+scan_shift           134 s    SCAN-SHIFT PASS: 10 chains
+reset_x              6 s      RESET-X PASS: control outputs known and at reset values in 541 cycles
+flat_timing          159 s    flat timing: pass in all four
+targets                       targets: 47 passed, 0 missed, 0 not measured
+capture              317 s    capture report: every band within 30 ps of its median, window met
+ECO_ROWS
+==================== ======== ===============================================================
+
+``lock`` reads not applicable in this clone, which has no lock folder beside
+it, and ``record`` writes ``runs/signoff.csv`` there rather than comparing.
+
+Release 1.1's lane rebuilds exactly. Its final database, netlist, abstract and
+three timing views have the SHA-256 of those signed off in
+``runs/lane_fourth_pass.rst``; the GDS differs in its header only (no shape
+differs on any layer) and the SPEF in its date line. The sign-off figures of
+the lane in ``runs/signoff.csv`` are unchanged.
+
+Release 1.1's top does not. The rebuilt top equals the signed-off one up to
+placement (``3_place.odb``) and differs from the clock-tree stage on, whose
+legalization ends 0.5 um longer (``HPWL after 209188.4 u`` against
+``209187.9 u``) with the same inputs by their stamps. A rebuild of the top at
+5 threads, the count that the signed-off top was built with, gave the same
+databases as the one at 13 through global routing and was stopped there. The
+signed-off top was built in another folder and moved into ``build/``
+(``runs/top_fourth_pass.rst``), so what made its clock tree differ is not
+known. The rebuilt top places 11,550 cells against 11,437, has +20.3 ps of
+setup and +15.3 ps of hold, and fails one check:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 38 s
+           fail slew/func/FF: 14 pins over; worst _08891_/A2 0.3293 ns (at most 0.32), _08909_/A2 0.3286 ns (at most 0.32)
+
+All 14 pins are loads of ``net6933``, driven by ``place6933`` (BUFx6f, SLVT)
+with 76 loads, so no flavour swap can mend it. Release 1.2's top is release
+1.1's by definition, and the rows ``brc:electrical:slew/*/FF`` and
+``brc_eco:electrical:slew/*/FF`` in ``signoff/pending`` list the miss.
+
+
+Release runs
+------------
+
+``signoff run --release`` applies the release bars, under which nothing may
+be open. Both ran on the development build of the ECO, beside other work at
+the lowest priority:
+
+=============== ========================================================== =====================
+configuration   verdict                                                    run
+=============== ========================================================== =====================
+brc_lane_eco    SIGNOFF PASS brc_lane_eco: 29 passed; not applicable:      ``-j 3``, 27 min
+                macros, antenna, rebuilt, levels, faults
+brc_eco         SIGNOFF PASS brc_eco: 31 passed; not applicable: antenna,  ``-j 3``, 64 min
+                rebuilt, faults
+=============== ========================================================== =====================
+
+The lane's run holds for release 1.2, since its inputs are the clean
+rebuild's files (above). The top's ran on the moved top of release 1.1, so it
+does not count, and a release run on the rebuilt top would fail on the slew at
+FF that the ordinary run lists.
+
+
+DRC windows of the ECO
+----------------------
+
+The DRC check runs the deck on a drawn fifth of the windows, 36 of the
+lane's 156 and 195 of the top's 972 (``--seed`` draws others).
+``scripts/eco_drc_windows`` lists the windows that hold a new cell or a shape
+of a rerouted net (``build/brc_lane_eco/reports/eco_changes.tsv``, from
+``flow/eco/changes.tcl``, placed into each lane instance at the top) and the
+passing runs that checked each.
+
+In the lane, seeds 1, 3, 7, 10, 18 and 29 (``signoff run
+signoff/brc_lane_eco.toml --only drc --seed N``) and the default draw of the
+full run cover all 19 such windows, and every one of those runs passed. The
+seeds were chosen from the windows that each seed draws, read from the window
+files of runs stopped after the cut. The runs read the development build of
+the ECO, whose lane database, netlist, abstract, views and change list have
+the SHA-256 of the clean rebuild's and whose GDS has the same shapes on every
+layer:
+
+.. code-block:: text
+
+   grid 12 x 13, 19 windows hold a change
+   window column 4 row 4: 3
+   window column 4 row 5: 3
+   window column 4 row 6: default, 3, 18, 29
+   window column 4 row 7: 18
+   window column 4 row 8: default, 10, 18
+   window column 4 row 9: 1, 18
+   window column 4 row 10: 18, 29
+   window column 4 row 11: 10, 29
+   window column 5 row 11: 3
+   window column 9 row 11: 10
+   window column 3 row 12: 10
+   window column 4 row 12: 7, 10
+   window column 5 row 12: 18, 29
+   window column 6 row 12: 7
+   window column 7 row 12: 29
+   window column 8 row 12: 1, 7, 18
+   window column 9 row 12: 1, 7
+   window column 10 row 12: 18
+   window column 11 row 12: default, 3, 7
+   seed default: 3 of its 36 windows hold a change
+   seed 1: 3 of its 36 windows hold a change
+   seed 3: 5 of its 36 windows hold a change
+   seed 7: 5 of its 36 windows hold a change
+   seed 10: 5 of its 36 windows hold a change
+   seed 18: 8 of its 36 windows hold a change
+   seed 29: 5 of its 36 windows hold a change
+   19 of 19 changed windows checked
+
+At the top, 100 windows hold a change. The default draw of the clean
+rebuild's sign-off run covers TOP_COVERED of them. Seeds 1 and 2 were run on the
+development top, which is the moved top of release 1.1 and not the rebuilt
+one, so they do not count. The other windows of the top are not checked.
+
+
+Margins at release
+------------------
+
+The smallest margins, each from the sign-off runs of the clean rebuild:
+
+- top setup at SS, +0.50 ps from the coefficient table select into lane 3's
+  ``coef_data[63]``, on lane views that carry the lane's own derate (flat
+  timing reads +3.1 ps on the chip's worst path);
+- lane setup at SS, +3.11 ps from the elastic buffer's read select into the
+  framer's queue;
+- lane shift hold at FF, +3.23 ps from an elastic-buffer word into the
+  framer's queue;
+- top hold at FF, +14.8 ps from lane 3's ``bin_addr`` into an SRAM (an
+  estimate, as the SRAMs have a typical view only).

@@ -34,18 +34,27 @@ new lane views and GDS (`runs/lane_eco_1_2.rst`, `runs/top_eco_1_2.rst`).
 
 | release | commit | what | status |
 |---|---|---|---|
-| 1.2 | see `runs/release_1_2.rst` | release 1.1 with the acq_data ECO | signed off at both levels |
-| 1.1 | `567fda6` | the fourth pass | signed off at both levels (`runs/release_1_1.rst`) |
+| 1.2 | `1da21a1` (flow), records after it | release 1.1 with the acq_data ECO | lane signed off from a clean rebuild; top not, see below |
+| 1.1 | `567fda6` | the fourth pass | lane rebuilds exactly; the top signed off in `runs/release_1_1.rst` does not rebuild |
 | 1.0 | `43b73f2` | the third pass | not signed off (`runs/release_1_0.rst`) |
 
-Both current releases rebuild from a clean checkout with one command,
-`make signoff THREADS=13`: it builds release 1.1 to GDS at both levels, runs
-the sign-off command and the own scripts on it, then builds the ECO of release
-1.2 on those databases and runs the same on it (`runs/release_1_2.rst` records
-the run, its commit and its verdicts). The ECO's placement and routing
-sessions run on 8 threads whatever `THREADS` says, so that it repeats exactly.
+Both releases are built from a clean checkout by one command, `make signoff
+THREADS=13`: it builds release 1.1 to GDS at both levels, runs the sign-off
+command and the own scripts on it, then builds the ECO of release 1.2 on those
+databases and runs the same on it. The ECO's placement and routing sessions
+run on 8 threads whatever `THREADS` says, so that it repeats exactly.
 `make handoff` writes release 1.2's views; `make handoff RELEASE=1.1` those of
 release 1.1.
+
+**Not signed off at the top.** The clean rebuild of commit `1da21a1`
+(`runs/release_1_2.rst`) gives release 1.1's lane exactly as signed off, but
+not its top. The top signed off for release 1.1 was built in another folder
+and moved into `build/`; rebuilt by make it differs from the clock-tree stage
+on, at 13 threads and at 5 alike, and sign-off's electrical check fails at FF
+on one net of 76 loads (329.3 ps of slew against 320 ps). Release 1.2's top is
+release 1.1's by definition, so it inherits that. Release 1.2's sign-off runs
+pass on the moved top, which does not count. The ECO itself, the lane and
+every own script pass on the rebuilt databases.
 
 The RTL is the one frozen at commit `4f9db92`, with two later changes, each
 made for a report, and the ECO patch of release 1.2:
@@ -107,20 +116,31 @@ their typical-only view and are estimates. Release 1.1's figures are in
 
 ## Open items and margins
 
-No item is open at sign-off; `signoff/pending` is empty. Weak points of
-release 1.2, each measured on its databases:
+`signoff/pending` lists one miss, at both the release 1.1 and the release
+1.2 configuration of the top:
 
-- The top's setup has 0.5 ps to spare, into lane 3's `coef_data[63]`, on the
-  new lane views, which carry the lane's own derate. Flat timing of the same
-  chip reads +3.1 ps on its worst path, so the views are about 2.6 ps
+- The top as make rebuilds it misses the slew limit at FF on one net of 76
+  loads (`net6933`, 329.3 ps against 320 ps on 14 pins). The top that release
+  1.1's records sign off was built in another folder and moved into `build/`,
+  and make does not rebuild it: its clock-tree stage differs from the rebuilt
+  one with the same inputs, and what made it differ is not known
+  (`runs/release_1_2.rst`). The net is buffered by an SLVT BUFx6f, so no
+  flavour swap of the frozen top can mend it.
+
+Weak points of release 1.2, each measured on its databases:
+
+- The top's setup, on the new lane views, which carry the lane's own derate,
+  ends at lane 3's `coef_data[63]` (+0.5 ps on the moved top). Flat timing of
+  the same chip reads +3.1 ps on its worst path, so the views are about 2.6 ps
   pessimistic there (`runs/view_derates.rst`). The top's 20 ps of setup into
   the lanes, kept by its repair stage for that derate, is what it took.
 - The lane's setup has 3.1 ps to spare and its shift hold at FF 3.2 ps. The
   acq outputs now have 14.3 ps of setup against their 510 ps budget, where
   release 1.1 had 155.6 ps (`runs/lane_eco_1_2.rst`).
-- DRC runs on a drawn fifth of the windows. The windows that hold the ECO's
-  new cells and rerouted nets, and the seeds that checked them, are listed in
-  `runs/release_1_2.rst`.
+- DRC runs on a drawn fifth of the windows. In the lane, seeds chosen for it
+  checked all 19 windows that hold the ECO's new cells and rerouted nets; at
+  the top, where 100 windows hold them, only the default draw of the rebuilt
+  top's run was checked (`runs/release_1_2.rst`).
 - Mutants: survivors at both levels, three of them new with the ECO, each
   with its reason in `doc/verification.rst`.
 - `flow/eco/abstract.tcl` stops when a view's figure without derates differs
