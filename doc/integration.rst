@@ -798,8 +798,8 @@ handoff-pins``) from ``build/brc_eco/6_final.def`` and
 the top, and the lane pin is the one that the port reaches, at its place in the
 placed lane.
 
-These are the databases of release 1.2, the ECO on the fourth pass
-(runs/lane_eco_1_2.rst, runs/top_eco_1_2.rst); the ECO changes no pin.
+These are the databases of release 1.2 as make signoff rebuilds them from a
+clean checkout (runs/release_1_2.rst); the ECO changes no pin.
 
 South edge, west to east:
 

@@ -10,10 +10,11 @@ Clean rebuild
 -------------
 
 ``make signoff THREADS=13`` ran on a fresh clone of commit ``1da21a1`` in a
-folder of its own, from 03:21 UTC, with other work beside it at a lower
-priority. A first run on ``adadd70`` was stopped after 22 minutes, because
-``scripts/targets`` took the ECO configurations' reports for those of another
-design (fixed in ``1da21a1``). The steps and the lines they printed:
+folder of its own, with other work beside it at a lower priority. It took 3 h
+30 min 54 s and ended with ``16 passed, 2 failed`` (missed: ``signoff_brc``,
+``signoff_brc_eco``). A first run on ``adadd70`` was stopped after 22 minutes,
+because ``scripts/targets`` took the ECO configurations' reports for those of
+another design (fixed in ``1da21a1``). The steps and the lines they printed:
 
 ==================== ======== ===============================================================
 step                 time     result
@@ -25,9 +26,17 @@ signoff_brc          935 s    SIGNOFF FAIL brc: 27 passed; failed: electrical
 scan_shift           134 s    SCAN-SHIFT PASS: 10 chains
 reset_x              6 s      RESET-X PASS: control outputs known and at reset values in 541 cycles
 flat_timing          159 s    flat timing: pass in all four
-targets                       targets: 47 passed, 0 missed, 0 not measured
+targets              154 s    targets: 47 passed, 0 missed, 0 not measured
 capture              317 s    capture report: every band within 30 ps of its median, window met
-ECO_ROWS
+eco_brc_lane         1,103 s  ok
+eco_brc              12 s     ok
+signoff_brc_lane_eco 546 s    SIGNOFF PASS brc_lane_eco: 27 passed
+signoff_brc_eco      806 s    SIGNOFF FAIL brc_eco: 28 passed; failed: electrical
+scan_shift_eco       102 s    SCAN-SHIFT PASS: 10 chains
+reset_x_eco          4 s      RESET-X PASS, with acqN_data known and 0
+flat_timing_eco      162 s    flat timing: pass in all four
+targets_eco          139 s    targets: 47 passed, 0 missed, 0 not measured
+capture_eco          268 s    capture report: every band within 30 ps of its median, window met
 ==================== ======== ===============================================================
 
 ``lock`` reads not applicable in this clone, which has no lock folder beside
@@ -60,6 +69,16 @@ with 76 loads, so no flavour swap can mend it. Release 1.2's top is release
 1.1's by definition, and the rows ``brc:electrical:slew/*/FF`` and
 ``brc_eco:electrical:slew/*/FF`` in ``signoff/pending`` list the miss.
 
+
+The ECO then rebuilds exactly as it was developed. Its lane database,
+netlist, abstract, timing views and change list have the SHA-256 of the
+development build's, and its GDS has the same shapes on every layer. The
+lane's ECO sign-off passes with 37 cells added, 24 removed, none moved and
+62 nets rerouted, setup +3.11 ps and hold +3.23 ps (shift, FF). The top's
+fails on the rebuilt top's slew alone: its ``[frozen]`` table (24 items),
+goals, levels, routing, DRC and LVS pass, with setup +0.88 ps from the
+coefficient table select into lane 3's ``coef_data[56]`` on the derated
+views, and hold +15.3 ps.
 
 Release runs
 ------------
@@ -134,7 +153,7 @@ layer:
    19 of 19 changed windows checked
 
 At the top, 100 windows hold a change. The default draw of the clean
-rebuild's sign-off run covers TOP_COVERED of them. Seeds 1 and 2 were run on the
+rebuild's sign-off run covers 24 of them. Seeds 1 and 2 were run on the
 development top, which is the moved top of release 1.1 and not the rebuilt
 one, so they do not count. The other windows of the top are not checked.
 
@@ -144,12 +163,13 @@ Margins at release
 
 The smallest margins, each from the sign-off runs of the clean rebuild:
 
-- top setup at SS, +0.50 ps from the coefficient table select into lane 3's
-  ``coef_data[63]``, on lane views that carry the lane's own derate (flat
-  timing reads +3.1 ps on the chip's worst path);
+- top setup at SS, +0.88 ps from the coefficient table select into lane 3's
+  ``coef_data[56]``, on lane views that carry the lane's own derate (flat
+  timing of the development build reads +3.1 ps on the chip's worst path);
 - lane setup at SS, +3.11 ps from the elastic buffer's read select into the
   framer's queue;
 - lane shift hold at FF, +3.23 ps from an elastic-buffer word into the
   framer's queue;
-- top hold at FF, +14.8 ps from lane 3's ``bin_addr`` into an SRAM (an
-  estimate, as the SRAMs have a typical view only).
+- top hold at FF, +15.3 ps into an SRAM's write data (an estimate, as the
+  SRAMs have a typical view only);
+- the top's slew at FF, 9.3 ps over its limit on one net, open.

@@ -53,6 +53,12 @@ instance, is the reference for those paths; its figures for release 1.2 are
 in ``runs/release_1_2.rst``. Hold at FF ends at an SRAM input, where the
 views do not take part.
 
+On the top that make rebuilds (``runs/release_1_2.rst``), the same
+configuration gives setup +0.88 ps, into lane 3's ``coef_data[56]``, and hold
++15.3 ps at FF, and its frozen table, goals, routing, DRC and LVS pass. It
+fails on the rebuilt top's slew at FF, which release 1.1's rebuilt top fails
+too.
+
 Mutants
 -------
 

@@ -121,8 +121,10 @@ traced.
 exactly. ``flow/eco.mk`` runs the new script after it for each of the ECO
 lane's three views (SS, FF and TT), so release 1.2's views carry the derates.
 On them the top's sign-off reads +0.50 ps of setup at ``u_lane3/coef_data[63]``
-and flat timing of release 1.2 +3.1 ps on its worst path, so the views are now
-about 2.6 ps pessimistic against flat timing (``runs/top_eco_1_2.rst``). The
+on the moved top of release 1.1 and +0.88 ps at ``u_lane3/coef_data[56]`` on
+the top that make rebuilds, and flat timing of release 1.2 +3.1 ps on its
+worst path, so the views are now about 2.6 ps pessimistic against flat timing
+(``runs/top_eco_1_2.rst``, ``runs/release_1_2.rst``). The
 top keeps its 20 ps of setup into the lanes from its repair stage, and that
 margin is what the derate takes.
 

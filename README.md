@@ -68,10 +68,11 @@ made for a report, and the ECO patch of release 1.2:
 The floorplan fixes the die at 533.736 x 178.470 um (95,256 um2) and the lane
 at 112.536 x 129.600 um (14,585 um2); both stand as goals in the locked limits.
 
-Placed instances: release 1.2 places 234,763 instances without fill and
-decap, four lanes of 55,031 (53,139 cells and 1,892 taps), 11,437 cells
+Placed instances: release 1.2 places 234,876 instances without fill and
+decap, four lanes of 55,031 (53,139 cells and 1,892 taps), 11,550 cells
 and 3,184 taps at the top and the 18 SRAMs, against an estimate of 133,000
-(release 1.1: 234,711).
+(the top that make rebuilds; the moved top of release 1.1's records has
+11,437 cells).
 The lane is nearly twice its estimate of 30,000: each lane holds 8,673 flops,
 all of them scan flops, and the FFTs' and the correction's arithmetic maps
 to many small ASAP7 cells (48,607 cells after synthesis); the clock tree,
@@ -98,21 +99,22 @@ their typical-only view and are estimates. Release 1.1's figures are in
 | ECO size, lane | goals set from the patch | 37 cells added, 24 removed, 0 moved, 62 nets rerouted | `signoff run` frozen and goals |
 | ECO, top | nothing changed | netlist, placement and wiring of M1 to M9 as release 1.1 | `signoff run` frozen and goals |
 | lane cells (synthesis) | 60,000 (30,000 estimated) | 48,844 | `runs/lane_eco_1_2.rst` |
-| top cells (final, without lanes, SRAMs and taps) | 26,000 (13,000 estimated) | 11,437 | `runs/top_eco_1_2.rst` |
+| top cells (final, without lanes, SRAMs and taps) | 26,000 (13,000 estimated) | 11,550 (the rebuilt top; 11,437 in the moved one) | `runs/release_1_2.rst` |
 | lane setup and hold, SS/FF | met | setup +3.11 ps, hold +8.8 ps (func), +3.23 ps (shift) | lane `signoff run` slack |
-| top setup and hold, SS/FF | met | setup +0.50 ps (on views with the lane's derate), hold +14.8 ps (FF, lane 3's bin_addr into an SRAM, an estimate) | top `signoff run` slack |
-| flat timing, both modes, SS and FF | met | func SS setup +3.1 ps, hold +25.5 ps; func FF hold +8.1 ps; shift setup +528.9 ps and hold +29.9 ps at SS, hold +11.5 ps at FF | `scripts/flat_timing` |
+| top setup and hold, SS/FF | met | setup +0.88 ps (on views with the lane's derate, into lane 3's coef_data[56]), hold +15.3 ps (FF, into an SRAM, an estimate) | top `signoff run` slack |
+| flat timing, both modes, SS and FF | met | func SS setup +3.1 ps, hold +29.3 ps; func FF hold +10.5 ps; shift setup +528.5 ps and hold +29.9 ps at SS, hold +11.5 ps at FF | `scripts/flat_timing` |
 | lane utilization | at most 58% (final) | 57.5% | `scripts/targets` |
 | channels between lanes | at most 12 um | 11.88 um | `scripts/targets` |
-| SLVT share | at most 32% | lane 16.3%, top 16.0% | `scripts/targets` |
-| core_clk insertion | at most 595 ps | 515.6 ps at SS, 330.7 ps at FF | `scripts/targets` |
-| core_clk skew | 100 ps, 80 ps in a lane | 68.0 ps chip, 33.6 ps in each lane (SS) | `scripts/targets` |
-| fclk insertion and skew | 200 ps; 25 ps | 149.8 to 174.4 ps; 13.0 to 17.4 ps over each band's 42 capture flops | `scripts/targets` |
-| per-lane capture | within 30 ps of the band median, window met | at most 26.1 ps (band 1 at SS); windows met at SS and FF, least slack 355.9 ps setup, 346.9 ps hold | `scripts/capture_report`, `runs/capture_report.rst` |
+| SLVT share | at most 32% | lane 16.3%, top 15.9% | `scripts/targets` |
+| core_clk insertion | at most 595 ps | 512.9 ps at SS, 331.6 ps at FF | `scripts/targets` |
+| core_clk skew | 100 ps, 80 ps in a lane | 64.0 ps chip, 33.6 ps in each lane (SS) | `scripts/targets` |
+| fclk insertion and skew | 200 ps; 25 ps | 149.8 to 176.9 ps; 13.0 to 17.7 ps over each band's 42 capture flops | `scripts/targets` |
+| per-lane capture | within 30 ps of the band median, window met | at most 29.2 ps (band 1 at SS); windows met at SS and FF, least slack 352.2 ps setup, 346.9 ps hold | `scripts/capture_report`, `runs/capture_report.rst` |
 | scan shift through every chain | every chain | 10 of 10 on the final netlists | `scripts/scan_shift_check` |
 | no control output unknown after reset, acq_data 0 | none | none in 541 cycles | `scripts/reset_x_check --acq-data-zero` |
 | static IR drop | 1.0% lane, 1.5% top; 2.5% summed | lane 0.375% VDD, 0.342% VSS; top 1.343% VDD, 1.330% VSS; summed 1.72% and 1.67% | `signoff run` ir, `scripts/targets --only ir` |
 | routing, DRC, LVS | clean | clean at both levels (DRC 258 rules) | `signoff run`, DRC windows of the ECO in `runs/release_1_2.rst` |
+| slew, capacitance, fanout | within the kit's limits | lane met; top misses slew at FF on one net, 329.3 ps against 320 ps (open, `signoff/pending`) | top `signoff run` electrical |
 
 ## Open items and margins
 
@@ -130,10 +132,13 @@ their typical-only view and are estimates. Release 1.1's figures are in
 Weak points of release 1.2, each measured on its databases:
 
 - The top's setup, on the new lane views, which carry the lane's own derate,
-  ends at lane 3's `coef_data[63]` (+0.5 ps on the moved top). Flat timing of
+  ends at a lane 3 `coef_data` input (+0.88 ps on the rebuilt top, +0.50 ps
+  on the moved one). Flat timing of
   the same chip reads +3.1 ps on its worst path, so the views are about 2.6 ps
   pessimistic there (`runs/view_derates.rst`). The top's 20 ps of setup into
   the lanes, kept by its repair stage for that derate, is what it took.
+- Band 1's capture spreads 29.2 ps at SS on the rebuilt top, against its
+  30 ps budget (26.1 ps on the moved top).
 - The lane's setup has 3.1 ps to spare and its shift hold at FF 3.2 ps. The
   acq outputs now have 14.3 ps of setup against their 510 ps budget, where
   release 1.1 had 155.6 ps (`runs/lane_eco_1_2.rst`).
