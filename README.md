@@ -21,8 +21,8 @@ SRAMs along the south edge, the hatched keep-out and the M7 straps
 made as an ECO on release 1.1's routed databases: each `acqN_data` is 0 in
 every cycle in which `acqN_valid` is low, so the acquisition memory sees a fixed
 value on an idle bus and the 96 north data outputs do not toggle between
-blocks (`doc/interface.rst`). Release 1.1's RTL and flow scripts are unchanged,
-so `make` still rebuilds its databases exactly. The RTL and testbench change
+blocks (`doc/interface.rst`). Release 1.1's RTL and flow scripts are
+unchanged. The RTL and testbench change
 are patches in `eco/`, which make applies to copies in `build/eco`. The lane's
 ECO stage synthesizes the patched RTL, copies the changed outputs' cones into
 release 1.1's routed lane (37 cells in, 24 out, none moved), routes the 62
@@ -50,7 +50,8 @@ release 1.1.
 (`runs/release_1_2.rst`) gives release 1.1's lane exactly as signed off, but
 not its top. The top signed off for release 1.1 was built in another folder
 and moved into `build/`; rebuilt by make it differs from the clock-tree stage
-on, at 13 threads and at 5 alike, and sign-off's electrical check fails at FF
+on (at 13 threads, and at 5 as far as global routing, where that rebuild was
+stopped), and sign-off's electrical check fails at FF
 on one net of 76 loads (329.3 ps of slew against 320 ps). Release 1.2's top is
 release 1.1's by definition, so it inherits that. Release 1.2's sign-off runs
 pass on the moved top, which does not count. The ECO itself, the lane and
