@@ -127,7 +127,14 @@ register next to its port buffer. Their budget is 510 ps of the 941 ps period
 (``constraints/brc_lane.func.sdc``), and the lane's worst path is still the
 elastic buffer's read select into the framer. Shift hold at FF no longer ends
 at ``scan_in[1]``; the worst is now an elastic-buffer word into the framer.
-Why the ``scan_in[1]`` path moved was not traced.
+The ``scan_in[1]`` path was traced in the sign-off runs' FF parasitics and
+hold reports of the clean rebuild (commit 1da21a1). Its cells and its clock
+paths are the same in both; its last net, ``net17293`` from ``hold17293`` to
+the SI pin of ``u_ifft.u_stage8.delay[0][263]_reg``, keeps its wiring
+(the same resistances) and gains 2.44 fF of coupling to the new net
+``eco_source_branch_6``, which the ECO routed beside it. The net goes from
+3.52 to 5.40 fF, the arrival at SI from 241.1 to 243.9 ps, and the path's
+hold slack from +1.56 to +4.45 ps.
 
 The sign-off run with ``[frozen]`` against release 1.1's database passes
 ports, pins, pin order, outline, clock tree and placement; the 24 removed

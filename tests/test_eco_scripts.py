@@ -91,3 +91,10 @@ def test_splice_fails_on_a_net_left_unrouted(tmp_path):
                  tmp_path / "spliced.def")
     assert result.returncode != 0
     assert "net changed has no wiring" in result.stderr
+
+
+def test_abstract_fault_cannot_run_without_the_lane(tmp_path):
+    # no database or view: the planted-fault run fails, it is never a pass
+    result = run("eco_abstract_fault", "--lane", tmp_path / "none", "--work", tmp_path / "work")
+    assert result.returncode == 1
+    assert "FAIL, cannot run: missing" in result.stdout

@@ -150,8 +150,13 @@ Weak points of release 1.2, each measured on its databases:
 - Mutants: survivors at both levels, three of them new with the ECO, each
   with its reason in `doc/verification.rst`.
 - `flow/eco/abstract.tcl` stops when a view's figure without derates differs
-  from its own measurement, which was seen once on a view that already
-  carried the derates, but no test in `tests/` plants that fault.
+  from its own measurement. `scripts/eco_abstract_fault` plants that fault (it
+  hands the step a view that already carries the derates) and passes only if
+  the step refuses it; `make signoff` runs it after the ECO. So far it has run
+  once outside `make signoff`, on the ECO lane of the clean rebuild of
+  1da21a1 (SS view, 2 threads, 5 min 24 s), and passed: the step stopped on
+  `adc_frame` rise hold to `fclk` rise, 41.53 ps without derates against the
+  view's 48.77 ps.
 
 ## Using it
 
