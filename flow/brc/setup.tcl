@@ -53,6 +53,21 @@ set setup_margin 0
 # The electrical repair keeps a quarter of each slew limit free: a net of 108
 # pins behind a BUFx10 passed at global route and reached 0.39 ns routed.
 set slew_margin 25
+# The electrical repair also caps a net at 32 loads. Without the cap, the
+# rebuilt top's fanout tree from one select gate had leaves of up to 112 AO21
+# inputs; one of 77 loads, 206 ps at global route, was routed over 90 um of
+# M2 and M3 and reached 329 ps at FF against the 320 ps limit
+# (runs/release_1_2.rst).
+set max_fanout 32
+# With the cap, the worst routed slew moved to a 197 um scan link between two
+# long-wire buffers (BUFx16f into BUFx12f): 307 ps at global route, 346 ps
+# routed at FF. The repair's own wire model (the kit's average signal RC, about
+# 0.7 of M2's resistance per um) sees no violation on it, so it buffers by
+# length as well. A wire's own slew grows with the square of its length;
+# at 150 um that wire's share is under 0.6 of the 197 um one.
+set max_wire_length 150
+# The slews are repaired once more against the last incremental route.
+set electrical_after_route 1
 set electrical_after_setup 1
 
 # global route

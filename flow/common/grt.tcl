@@ -45,6 +45,19 @@ for {set pass 0} {$pass < $global_route_repair_passes} {incr pass} {
   estimate_parasitics -global_routing
 }
 
+# Where a level sets electrical_after_route, slews are repaired once more
+# against the routes of the last incremental route, which can detour a net
+# that the repair left near its limit: on the top, a 197 um scan link between
+# two long-wire buffers read 307 ps there and 348 ps routed, over the 320 ps
+# limit. What this repair moves is routed again.
+if {[info exists electrical_after_route]} {
+  global_route -start_incremental {*}$global_route_args
+  repair_electrical
+  detailed_placement
+  global_route -end_incremental {*}$global_route_args
+  estimate_parasitics -global_routing
+}
+
 report_design_size 5_1_grt
 report_stage_timing 5_1_grt
 save_stage 5_1_grt

@@ -4,14 +4,23 @@
 # slew_margin, where a level sets it, is the share of every slew limit (in %)
 # that this repair keeps free for the change from its estimated wires to the
 # routed ones.
+# max_fanout, where a level sets it, caps the loads of every net that this
+# repair buffers. max_wire_length (um), where a level sets it, is the longest
+# wire that this repair leaves between a driver and a load.
 proc repair_electrical {} {
   unset_case_analysis [get_ports scan_en]
+  if {[info exists ::max_fanout]} {
+    set_max_fanout $::max_fanout [current_design]
+  }
   if {[info exists ::electrical_dont_use]} {
     set_dont_use $::electrical_dont_use
   }
   set margin_args {}
   if {[info exists ::slew_margin]} {
     lappend margin_args -slew_margin $::slew_margin
+  }
+  if {[info exists ::max_wire_length]} {
+    lappend margin_args -max_wire_length $::max_wire_length
   }
   repair_design {*}$margin_args
   if {[info exists ::electrical_dont_use]} {

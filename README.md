@@ -21,8 +21,9 @@ SRAMs along the south edge, the hatched keep-out and the M7 straps
 made as an ECO on release 1.1's routed databases: each `acqN_data` is 0 in
 every cycle in which `acqN_valid` is low, so the acquisition memory sees a fixed
 value on an idle bus and the 96 north data outputs do not toggle between
-blocks (`doc/interface.rst`). Release 1.1's RTL and flow scripts are
-unchanged. The RTL and testbench change
+blocks (`doc/interface.rst`). Release 1.1's RTL and lane flow are
+unchanged; the top's electrical repair was changed after `1da21a1` because the
+rebuilt top misses slew (below). The RTL and testbench change
 are patches in `eco/`, which make applies to copies in `build/eco`. The lane's
 ECO stage synthesizes the patched RTL, copies the changed outputs' cones into
 release 1.1's routed lane (37 cells in, 24 out, none moved), routes the 62
@@ -56,6 +57,15 @@ on one net of 76 loads (329.3 ps of slew against 320 ps). Release 1.2's top is
 release 1.1's by definition, so it inherits that. Release 1.2's sign-off runs
 pass on the moved top, which does not count. The ECO itself, the lane and
 every own script pass on the rebuilt databases.
+
+The top's electrical repair now caps fanout at 32, repairs once more after
+the last incremental route and buffers wires longer than 150 um
+(`flow/brc/setup.tcl`, `runs/top_slew_fix.rst`). Two trials with the first
+two changes mended the 76-load net, setup +5.05 ps and hold +12.59 ps in the
+flow's report, but left a 197 um scan link at 346.4 ps at FF. The wire-length
+limit is meant for that link and has not been built yet, and `make signoff`
+has not run on the current flow, so the top's slew rows stay in
+`signoff/pending`.
 
 The RTL is the one frozen at commit `4f9db92`, with two later changes, each
 made for a report, and the ECO patch of release 1.2:
