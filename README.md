@@ -138,7 +138,9 @@ their typical-only view and are estimates. Release 1.1's figures are in
   and make does not rebuild it: its clock-tree stage differs from the rebuilt
   one with the same inputs, and what made it differ is not known
   (`runs/release_1_2.rst`). The net is buffered by an SLVT BUFx6f, so no
-  flavour swap of the frozen top can mend it.
+  flavour swap of the frozen top can mend it. The top's electrical repair has
+  since been changed for it (`runs/top_slew_fix.rst`); that flow has not yet
+  been built through, nor signed off.
 
 Weak points of release 1.2, each measured on its databases:
 
