@@ -6,8 +6,83 @@ Release 1.2 is release 1.1 with the acq_data ECO (``runs/lane_eco_1_2.rst``,
 ``acqN_valid`` is low. It is built by ``make signoff`` from a clean checkout,
 which builds release 1.1 first and the ECO on its databases.
 
-Clean rebuild
--------------
+Clean rebuild of d75cde8
+------------------------
+
+``make signoff THREADS=13`` ran on a fresh clone of commit ``d75cde8``, the
+flow with the top's slew repair of ``runs/top_slew_fix.rst``, in a folder of
+its own. It started at 19:21 UTC and had to be stopped before its end, when
+the session's time ran out (below); the steps that ended:
+
+==================== ======== ===============================================================
+step                 time     result
+==================== ======== ===============================================================
+build_brc_lane       11,157 s ok
+build_brc            3,126 s  ok
+signoff_brc_lane     695 s    SIGNOFF PASS brc_lane: 26 passed
+signoff_brc          1,291 s  SIGNOFF FAIL brc: 27 passed; failed: electrical (the stale
+                              pending row alone)
+scan_shift           160 s    SCAN-SHIFT PASS: 10 chains
+reset_x              6 s      RESET-X PASS: control outputs known and at reset values in 541 cycles
+flat_timing          297 s    flat timing: pass in all four
+targets              330 s    targets: 47 passed, 0 missed, 0 not measured
+capture              528 s    capture report: every band within 30 ps of its median, window met
+ECO_ROWS
+==================== ======== ===============================================================
+
+The lane took 3 h 6 min, 2 h 0 min of it in detailed routing, against
+1 h 33 min in the rebuild of ``1da21a1`` on an earlier machine of the same
+kind: the machines of this kind differ in speed. The lane rebuilds exactly:
+its sign-off run writes the same figures into ``runs/signoff.csv`` to the last
+digit, and its detailed routing ends with the same wire length on every layer
+(281,330 um) as ``runs/lane_fourth_pass.rst`` records.
+
+The top passes every check of sign-off but one, and that one failed on the
+``signoff/pending`` row for the slew at FF alone: nothing fails under it any
+more. Commit ``5cfae4e`` takes both slew rows out. ``signoff run
+signoff/brc.toml --only electrical`` on a byte copy of the clone's top then
+passed 13 of 13 items (``runs/top_slew_fix.rst``). The top's setup is +2.02 ps
+and its hold +11.40 ps; the 18 ps of setup given up against release 1.1 went
+to the fanout cap that mends the slew (``runs/top_slew_fix.rst``, Margins).
+
+So this run is not the release's record either: the top's sign-off has to run
+again in a ``make signoff`` without the stale row, and the run has to reach
+its end. ``scripts/full_signoff`` now runs the steps that don't depend on each
+other side by side (after the lane, the top's build and checks beside the
+lane's sign-off and ECO), which takes the top's build and the lane's ECO
+off one line.
+
+The SHA-256 of the databases that the run built, and of the ECO that a byte
+copy of them gave (``make eco-lane THREADS=8`` and ``make eco-top`` in
+another folder, on copies of the clone's ``build/brc_lane`` and ``build/brc``),
+written by ``sha256sum`` so that the next clean run can be compared with
+them:
+
+.. code-block:: text
+
+   d806726cc167b8df2619dfe1fd9e5682dc6e9cfc4da47bd431976a7d11245389  clean build/brc_lane/6_final.odb
+   52060b7245c2833d128234840d236b7117bf2f66178daef5d30e0ae624a45686  clean build/brc_lane/6_final.v
+   2dff36949856b339c34d746813212646dced8c73b39e547866c53a82746512ce  clean build/brc_lane/6_final.def
+   8a3e6d2659a04ae3c061895952280fcb1112d8512d39c3597391182f4905ec2e  clean build/brc_lane/brc_lane.lef
+   aa0ae3c0ff34e63dedda296ee12d509fc95abe7023819cbf3947fec8e6d88348  clean build/brc_lane/brc_lane_SS.lib
+   d76c6d3e037a579c1fb41efe46fc5cd8fcf8ac57a0a80bfda8ace28593525de3  clean build/brc_lane/brc_lane_FF.lib
+   19f1022dab59edc86a865d978e367159a76c50cc053c961d13278b8255680b7a  clean build/brc_lane/brc_lane_TT.lib
+   9e36ad5b85fd112da312694787ac262f6d2f92511bfd11e421f1d3cfbc4fd38a  clean build/brc/6_final.odb
+   269206120110262e814fd9331f5238ed543396df5ae1697dd87181a56922c162  clean build/brc/6_final.v
+   83e3465e559888faa0d83ddd967806fe6b812abf33fa1ff9297f3a49e5bacf48  clean build/brc/6_final.def
+   b0c7b11ea4465c6aa5ee639a0bd87ecfcc1644a2b0abd099cfcc667efe1d9fd8  ECO copy build/brc_lane_eco/6_final.odb
+   8fbc07828afe635133a06321a8988db314cd2e9abe9f3cae440511aa1b5dcc31  ECO copy build/brc_lane_eco/6_final.v
+   e7de2d0849626996f4504b7b65949318ce189ffd7e62529b52d08f4762ede728  ECO copy build/brc_lane_eco/6_final.def
+   b3656f2c9415d7d30a7b6d4cd02a65dd373281d8816f3c5b0f6700fdcaa88946  ECO copy build/brc_lane_eco/brc_lane.lef
+   7318ad94e67870449d307fcddf33dc9fd037abd62f363d17fac79cccc208af43  ECO copy build/brc_lane_eco/brc_lane_SS.lib
+   888befb2da971b451d8807f44fdcfddf0d3747697726300b55ab0eec4bca6401  ECO copy build/brc_lane_eco/brc_lane_FF.lib
+   344956a93f57d7db6a066803e8ca0c20312878d2668c821a8ecfc39ddc139d1a  ECO copy build/brc_lane_eco/brc_lane_TT.lib
+   a7118dae0ab2fe5526597b1d9bd535c9a2f01845dc95b0029fde2f17d53c7503  ECO copy build/brc_lane_eco/reports/eco_changes.tsv
+   5251f6a74220a7c4c895e561ffe24c16cdf7cf804ca8c9a8c9bdee50487b7dfa  ECO copy build/brc_eco/6_final.odb
+   f1e67c9d73c1199ed5affa1e55a6751e3e20a05eeeca805746448f1df1d4f900  ECO copy build/brc_eco/6_final.def
+
+Clean rebuild of 1da21a1
+------------------------
 
 ``make signoff THREADS=13`` ran on a fresh clone of commit ``1da21a1`` in a
 folder of its own, with other work beside it at a lower priority. It took 3 h
@@ -155,7 +230,20 @@ layer:
 At the top, 100 windows hold a change. The default draw of the clean
 rebuild's sign-off run covers 24 of them. Seeds 1 and 2 were run on the
 development top, which is the moved top of release 1.1 and not the rebuilt
-one, so they do not count. The other windows of the top are not checked.
+one, so they do not count.
+
+The top of ``d75cde8``'s clean run has new wiring, and the draw weighs each
+window by its signal wires, so its windows were planned again. The draw
+depends only on the seed and the top's own wiring, which the ECO keeps, so
+the planning read the windows that each seed from 0 to 999 draws on the ECO
+copy of that top (the kit's own draw, called from a scratch script that is
+not kept), and the changed windows from ``eco_drc_windows``'s own reading of
+the change list. The default seed and seeds 44, 93, 59, 254, 955, 294, 406
+and 30 cover all 100 (gains of 20, 16, 12, 10, 7, 6, 4 and 1 on the default
+draw's 24). A run of one seed takes about an hour at 4 jobs on this
+machine, with the clean run beside it.
+
+SEED_RESULTS
 
 
 Margins at release

@@ -72,3 +72,7 @@ lane_eco_dev_signoff,brc_lane,signoff,3.11,,3.23,,0,53139,8028.2,lane_eco_1_2.rs
 top_eco_dev_signoff,brc,signoff,0.50,,14.8,,0,11437,,top_eco_1_2.rst
 rebuild_1_1_lane_signoff,brc_lane,signoff,3.09,,1.56,,0,53126,8025.4,release_1_2.rst
 rebuild_1_1_top_signoff,brc,signoff,20.28,,15.27,,0,11550,,release_1_2.rst
+clean_d75cde8_lane_signoff,brc_lane,signoff,3.09,,1.56,,0,53126,8025.4,release_1_2.rst
+clean_d75cde8_top_grt,brc,5_1_grt,-15.78,-97.83,20.03,,,11509,,top_slew_fix.rst
+clean_d75cde8_top_final,brc,6_final,2.02,0,11.40,,,11509,,top_slew_fix.rst
+clean_d75cde8_top_signoff,brc,signoff,2.02,,11.40,,0,11509,,release_1_2.rst

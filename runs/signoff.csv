@@ -1,18 +1,18 @@
 name,figure,value
 brc,bench_capacity_gsps,3.7194
-brc,cell_area_um2,1272.24
+brc,cell_area_um2,1269.54
 brc,core_area_um2,92732
 brc,die_area_um2,95255.9
 brc,excepted_endpoints,98
 brc,exceptions,13
-brc,hold_slack_ns,0.015273
+brc,hold_slack_ns,0.011396
 brc,max_delays_ns,0.941
 brc,period_ns,0.941
-brc,power_mw,221.742
-brc,setup_slack_ns,0.020283
+brc,power_mw,221.725
+brc,setup_slack_ns,0.002018
 brc,synth_cells,5970
 brc,timed_endpoints,6504
-brc,wire_length_um,226245
+brc,wire_length_um,226668
 brc_eco,bench_capacity_gsps,3.7194
 brc_eco,cell_area_um2,1272.24
 brc_eco,core_area_um2,92732

@@ -23,7 +23,7 @@ every cycle in which `acqN_valid` is low, so the acquisition memory sees a fixed
 value on an idle bus and the 96 north data outputs do not toggle between
 blocks (`doc/interface.rst`). Release 1.1's RTL and lane flow are
 unchanged; the top's electrical repair was changed after `1da21a1` because the
-rebuilt top misses slew (below). The RTL and testbench change
+top that make rebuilds missed slew at FF (below). The RTL and testbench change
 are patches in `eco/`, which make applies to copies in `build/eco`. The lane's
 ECO stage synthesizes the patched RTL, copies the changed outputs' cones into
 release 1.1's routed lane (37 cells in, 24 out, none moved), routes the 62
@@ -35,37 +35,40 @@ new lane views and GDS (`runs/lane_eco_1_2.rst`, `runs/top_eco_1_2.rst`).
 
 | release | commit | what | status |
 |---|---|---|---|
-| 1.2 | `1da21a1` (flow), records after it | release 1.1 with the acq_data ECO | lane signed off from a clean rebuild; top not, see below |
-| 1.1 | `567fda6` | the fourth pass | lane rebuilds exactly; the top signed off in `runs/release_1_1.rst` does not rebuild |
+| 1.2 | `5cfae4e` (flow and sign-off configuration), records after it | release 1.1 with the acq_data ECO | lane signed off from a clean rebuild; the top built by make passes sign-off with a stale pending row aside, but no clean `make signoff` has yet run to its end on it, see below |
+| 1.1 | `567fda6` | the fourth pass | lane rebuilds exactly; the top signed off in `runs/release_1_1.rst` does not rebuild, and release 1.2 builds the top with a changed repair |
 | 1.0 | `43b73f2` | the third pass | not signed off (`runs/release_1_0.rst`) |
 
 Both releases are built from a clean checkout by one command, `make signoff
 THREADS=13`: it builds release 1.1 to GDS at both levels, runs the sign-off
 command and the own scripts on it, then builds the ECO of release 1.2 on those
-databases and runs the same on it. The ECO's placement and routing sessions
-run on 8 threads whatever `THREADS` says, so that it repeats exactly.
+databases and runs the same on it. Steps that don't depend on each other run
+side by side (`scripts/full_signoff`; each track logs to
+`build/full_signoff`). The ECO's placement and routing sessions run on 8
+threads whatever `THREADS` says, so that it repeats exactly. The lane alone
+took 3 h 6 min at 13 threads in the last clean run and 1 h 33 min in the one
+before, on machines of the same kind.
 `make handoff` writes release 1.2's views; `make handoff RELEASE=1.1` those of
 release 1.1.
 
-**Not signed off at the top.** The clean rebuild of commit `1da21a1`
-(`runs/release_1_2.rst`) gives release 1.1's lane exactly as signed off, but
-not its top. The top signed off for release 1.1 was built in another folder
-and moved into `build/`; rebuilt by make it differs from the clock-tree stage
-on (at 13 threads, and at 5 as far as global routing, where that rebuild was
-stopped), and sign-off's electrical check fails at FF
-on one net of 76 loads (329.3 ps of slew against 320 ps). Release 1.2's top is
-release 1.1's by definition, so it inherits that. Release 1.2's sign-off runs
-pass on the moved top, which does not count. The ECO itself, the lane and
-every own script pass on the rebuilt databases.
+**Not yet signed off at the top from one clean run.** The clean rebuild of
+`1da21a1` (`runs/release_1_2.rst`) gave release 1.1's lane exactly as signed
+off, but not its top: the top signed off for release 1.1 was built in
+another folder and moved into `build/`, and the top that make rebuilds failed
+sign-off's electrical check at FF on one net of 76 loads (329.3 ps of slew
+against 320 ps). The top's electrical repair now caps fanout at 32, repairs
+once more after the last incremental route and buffers wires longer than
+150 um (`flow/brc/setup.tcl`, `runs/top_slew_fix.rst`).
 
-The top's electrical repair now caps fanout at 32, repairs once more after
-the last incremental route and buffers wires longer than 150 um
-(`flow/brc/setup.tcl`, `runs/top_slew_fix.rst`). Two trials with the first
-two changes mended the 76-load net, setup +5.05 ps and hold +12.59 ps in the
-flow's report, but left a 197 um scan link at 346.4 ps at FF. The wire-length
-limit is meant for that link and has not been built yet, and `make signoff`
-has not run on the current flow, so the top's slew rows stay in
-`signoff/pending`.
+`make signoff THREADS=13` on a fresh clone of `d75cde8`, the flow with that
+repair, rebuilt the lane exactly again (its sign-off figures in
+`runs/signoff.csv` unchanged to the last digit) and built the top. The top
+passed every sign-off check but electrical, which failed only because the
+`signoff/pending` row for the slew at FF had nothing left under it; with the
+rows taken out (`5cfae4e`), electrical passes on a byte copy of that top. The
+run was stopped before its ECO steps ended, when the session's time ran out.
+So no single clean `make signoff` has yet passed at the top; that is the open
+item of release 1.2 (`runs/release_1_2.rst`).
 
 The RTL is the one frozen at commit `4f9db92`, with two later changes, each
 made for a report, and the ECO patch of release 1.2:
@@ -93,9 +96,12 @@ estimate of 13,000; 2,400 of its cells are hold buffers of its 20 ps margin.
 ## Targets and results
 
 Figures are those of release 1.2, from the runs named, at SS (0.63 V, 100 C)
-with 5% OCV and 30 ps setup uncertainty unless stated. The sign-off and own
-script figures come from the clean `make signoff THREADS=13` run of commit
-`1da21a1` (`runs/release_1_2.rst`). Figures on paths through the SRAMs rest on
+with 5% OCV and 30 ps setup uncertainty unless stated. The lane's and the
+ECO's sign-off and own script figures come from the clean `make signoff
+THREADS=13` run of commit `1da21a1`; the top's, where the row says so, from
+the clean run of `d75cde8`, which builds the top with its new repair
+(`runs/release_1_2.rst`). The top ECO's rows were measured on the top of
+`1da21a1`'s run and have not been measured again on the new top. Figures on paths through the SRAMs rest on
 their typical-only view and are estimates. Release 1.1's figures are in
 `runs/release_1_1.rst` and the records it names.
 
@@ -110,9 +116,9 @@ their typical-only view and are estimates. Release 1.1's figures are in
 | ECO size, lane | goals set from the patch | 37 cells added, 24 removed, 0 moved, 62 nets rerouted | `signoff run` frozen and goals |
 | ECO, top | nothing changed | netlist, placement and wiring of M1 to M9 as release 1.1 | `signoff run` frozen and goals |
 | lane cells (synthesis) | 60,000 (30,000 estimated) | 48,844 | `runs/lane_eco_1_2.rst` |
-| top cells (final, without lanes, SRAMs and taps) | 26,000 (13,000 estimated) | 11,550 (the rebuilt top; 11,437 in the moved one) | `runs/release_1_2.rst` |
+| top cells (final, without lanes, SRAMs and taps) | 26,000 (13,000 estimated) | 11,509 (clean run of `d75cde8`) | `runs/top_slew_fix.rst` |
 | lane setup and hold, SS/FF | met | setup +3.11 ps, hold +8.8 ps (func), +3.23 ps (shift) | lane `signoff run` slack |
-| top setup and hold, SS/FF | met | setup +0.88 ps (on views with the lane's derate, into lane 3's coef_data[56]), hold +15.3 ps (FF, into an SRAM, an estimate) | top `signoff run` slack |
+| top setup and hold, SS/FF | met | release 1.1's top as make builds it (clean run of `d75cde8`): setup +2.02 ps (butterfly select through the fanout cap's buffers), hold +11.40 ps; the ECO's top on the earlier top of `1da21a1`: setup +0.88 ps (on views with the lane's derate, into lane 3's coef_data[56]), hold +15.3 ps (FF, into an SRAM, an estimate) | top `signoff run` slack |
 | flat timing, both modes, SS and FF | met | func SS setup +3.1 ps, hold +29.3 ps; func FF hold +10.5 ps; shift setup +528.5 ps and hold +29.9 ps at SS, hold +11.5 ps at FF | `scripts/flat_timing` |
 | lane utilization | at most 58% (final) | 57.5% | `scripts/targets` |
 | channels between lanes | at most 12 um | 11.88 um | `scripts/targets` |
@@ -125,25 +131,41 @@ their typical-only view and are estimates. Release 1.1's figures are in
 | no control output unknown after reset, acq_data 0 | none | none in 541 cycles | `scripts/reset_x_check --acq-data-zero` |
 | static IR drop | 1.0% lane, 1.5% top; 2.5% summed | lane 0.375% VDD, 0.342% VSS; top 1.343% VDD, 1.330% VSS; summed 1.72% and 1.67% | `signoff run` ir, `scripts/targets --only ir` |
 | routing, DRC, LVS | clean | clean at both levels (DRC 258 rules) | `signoff run`, DRC windows of the ECO in `runs/release_1_2.rst` |
-| slew, capacitance, fanout | within the kit's limits | lane met; top misses slew at FF on one net, 329.3 ps against 320 ps (open, `signoff/pending`) | top `signoff run` electrical |
+| slew, capacitance, fanout | within the kit's limits | lane met; top met on the top of the clean run of `d75cde8` (`--only electrical` on a byte copy, after the stale pending row was removed) | `signoff run` electrical, `runs/top_slew_fix.rst` |
+
+The same own scripts on the top that the current flow builds (the clean run
+of `d75cde8`, on release 1.1's databases; the ECO's steps of that run did not
+end): `scripts/targets` 47 passed, 0 missed; flat timing passes in all four
+(func SS setup +2.0 ps, hold +27.1 ps; func FF hold +7.7 ps; shift SS setup
++539.5 ps, hold +29.9 ps; shift FF hold +11.4 ps); capture at most 22.2 ps
+from its band's median (band 2 at SS), windows met with at least 359.8 ps of
+setup and 347.0 ps of hold; core_clk insertion 515.2 ps at SS and 333.2 ps at
+FF, skew 64.0 ps on the chip and 33.6 ps in each lane at SS; top SLVT share
+15.3%; summed IR drop 1.72% VDD and 1.63% VSS; scan shift 10 of 10 chains;
+reset simulation with every control output known (`runs/release_1_2.rst`).
 
 ## Open items and margins
 
-`signoff/pending` lists one miss, at both the release 1.1 and the release
-1.2 configuration of the top:
+`signoff/pending` lists nothing. Open, in order:
 
-- The top as make rebuilds it misses the slew limit at FF on one net of 76
-  loads (`net6933`, 329.3 ps against 320 ps on 14 pins). The top that release
-  1.1's records sign off was built in another folder and moved into `build/`,
-  and make does not rebuild it: its clock-tree stage differs from the rebuilt
-  one with the same inputs, and what made it differ is not known
-  (`runs/release_1_2.rst`). The net is buffered by an SLVT BUFx6f, so no
-  flavour swap of the frozen top can mend it. The top's electrical repair has
-  since been changed for it (`runs/top_slew_fix.rst`); that flow has not yet
-  been built through, nor signed off.
+- One clean `make signoff` that runs to its end on the current commit, with
+  SIGNOFF PASS at both levels of both releases and every own script passing.
+  The run on `d75cde8` passed the lane and every check of the new top but the
+  stale pending row, and was stopped before its ECO steps ended
+  (`runs/release_1_2.rst`).
+- The top ECO's sign-off, its own scripts and `signoff run --release` on both
+  ECO configurations, on the new top. The ECO's top figures in the table
+  above are from the top of `1da21a1`'s run.
+- DRC windows of the ECO at the top (below).
 
 Weak points of release 1.2, each measured on its databases:
 
+- The top that the current flow builds has +2.02 ps of setup at sign-off,
+  against +19.2 ps at release 1.1: its worst path runs through two BUFx2
+  fanout buffers of 30 and 32 loads that the fanout cap put on one butterfly
+  select, and the repair leaves them small because the path meets its target
+  of 0 ps (`runs/top_slew_fix.rst`). Its hold is +11.40 ps (flat timing: +7.7
+  ps at FF).
 - The top's setup, on the new lane views, which carry the lane's own derate,
   ends at a lane 3 `coef_data` input (+0.88 ps on the rebuilt top, +0.50 ps
   on the moved one). Flat timing of
@@ -156,9 +178,11 @@ Weak points of release 1.2, each measured on its databases:
   acq outputs now have 14.3 ps of setup against their 510 ps budget, where
   release 1.1 had 155.6 ps (`runs/lane_eco_1_2.rst`).
 - DRC runs on a drawn fifth of the windows. In the lane, seeds chosen for it
-  checked all 19 windows that hold the ECO's new cells and rerouted nets; at
-  the top, where 100 windows hold them, only the default draw of the rebuilt
-  top's run was checked (`runs/release_1_2.rst`).
+  checked all 19 windows that hold the ECO's new cells and rerouted nets. At
+  the top, 100 windows hold them. From the draw on the new top, the default
+  seed and seeds 44, 93, 59, 254, 955, 294, 406 and 30 cover all 100; those
+  runs take about an hour each at 4 jobs on this machine, and which of them
+  ran is in `runs/release_1_2.rst`.
 - Mutants: survivors at both levels, three of them new with the ECO, each
   with its reason in `doc/verification.rst`.
 - `flow/eco/abstract.tcl` stops when a view's figure without derates differs
