@@ -11,11 +11,12 @@ and the top `brc`, with 18 SRAMs.
 
 ![routed top](doc/images/brc_routed.png)
 
-The routed top of the fourth pass with its four routed lanes (R0, R0, MY, MY),
-cells coloured by unit, the coefficient tables in the spine, the band buffer
-SRAMs along the south edge, the hatched keep-out and the M7 straps
-(`scripts/layout_picture.py top` on the final DEFs of both levels of release
-1.1; release 1.2 changes 37 cells in each lane and none at the top).
+The routed top as make builds it with the current flow, with its four routed
+lanes (R0, R0, MY, MY), cells coloured by unit, the coefficient tables in the
+spine, the band buffer SRAMs along the south edge, the hatched keep-out and
+the M7 straps (`scripts/layout_picture.py top` on the final DEFs of both
+levels from the clean run of `d75cde8`, release 1.1's databases; release 1.2
+changes 37 cells in each lane and none at the top).
 
 **Release 1.2 is current.** It is release 1.1 with one functional change,
 made as an ECO on release 1.1's routed databases: each `acqN_data` is 0 in
