@@ -12,7 +12,7 @@ Clean rebuild of d75cde8
 ``make signoff THREADS=13`` ran on a fresh clone of commit ``d75cde8``, the
 flow with the top's slew repair of ``runs/top_slew_fix.rst``, in a folder of
 its own. It started at 19:21 UTC and had to be stopped before its end, when
-the session's time ran out (below); the steps that ended:
+the session's time ran out (below). Its steps:
 
 ==================== ======== ===============================================================
 step                 time     result
@@ -27,7 +27,13 @@ reset_x              6 s      RESET-X PASS: control outputs known and at reset v
 flat_timing          297 s    flat timing: pass in all four
 targets              330 s    targets: 47 passed, 0 missed, 0 not measured
 capture              528 s    capture report: every band within 30 ps of its median, window met
-ECO_ROWS
+eco_brc_lane         1,986 s  ok (37 cells added, 24 removed, 62 nets to route)
+eco_brc              23 s     ok
+eco_abstract_fault   369 s    eco_abstract_fault: PASS, the step refused the derated SS view
+                              (adc_frame rise hold to fclk rise, 41.53 ps without derates, the
+                              view 48.77 ps)
+signoff_brc_lane_eco          stopped after 3 min; no verdict
+signoff_brc_eco               stopped in its first minute; no verdict
 ==================== ======== ===============================================================
 
 The lane took 3 h 6 min, 2 h 0 min of it in detailed routing, against
@@ -52,10 +58,14 @@ other side by side (after the lane, the top's build and checks beside the
 lane's sign-off and ECO), which takes the top's build and the lane's ECO
 off one line.
 
-The SHA-256 of the databases that the run built, and of the ECO that a byte
-copy of them gave (``make eco-lane THREADS=8`` and ``make eco-top`` in
-another folder, on copies of the clone's ``build/brc_lane`` and ``build/brc``),
-written by ``sha256sum`` so that the next clean run can be compared with
+The run was stopped at 00:57 UTC, in its ECO sign-off runs, so that the
+session's work could land; the ECO's sign-off runs and own scripts on the new
+top have not run. The ECO that the run built is byte for byte the one that a
+copy gave earlier in another folder (``make eco-lane THREADS=8`` and ``make
+eco-top`` on copies of the clone's ``build/brc_lane`` and ``build/brc``): the
+lane ECO's database, netlist, DEF, abstract, three views and change list and
+the top ECO's database and DEF have the same SHA-256 in both. The SHA-256,
+written by ``sha256sum``, so that the next clean run can be compared with
 them:
 
 .. code-block:: text
@@ -243,7 +253,22 @@ and 30 cover all 100 (gains of 20, 16, 12, 10, 7, 6, 4 and 1 on the default
 draw's 24). A run of one seed takes about an hour at 4 jobs on this
 machine, with the clean run beside it.
 
-SEED_RESULTS
+Seeds 44 and 93 ran on the ECO copy of the top, which has the clean run's
+database and DEF by SHA-256 (``signoff run signoff/brc_eco.toml --only drc
+--seed N -j 4``, 61 and 63 min beside the clean run) and passed: 3 of 3
+items, no marker outside the rules that stock blocks break too. With them,
+``scripts/eco_drc_windows`` (exit 1) reads:
+
+.. code-block:: text
+
+   grid 54 x 18, 100 windows hold a change
+   seed 44: 21 of its 193 windows hold a change
+   seed 93: 26 of its 192 windows hold a change
+   43 of 100 changed windows checked
+
+The default draw of the ECO's own sign-off run, and seeds 59, 254, 955, 294,
+406 and 30, have not run on this top, so 57 of its changed windows are not
+checked yet.
 
 
 Margins at release

@@ -182,18 +182,17 @@ Weak points of release 1.2, each measured on its databases:
   checked all 19 windows that hold the ECO's new cells and rerouted nets. At
   the top, 100 windows hold them. From the draw on the new top, the default
   seed and seeds 44, 93, 59, 254, 955, 294, 406 and 30 cover all 100; those
-  runs take about an hour each at 4 jobs on this machine, and which of them
-  ran is in `runs/release_1_2.rst`.
+  runs take about an hour each at 4 jobs on this machine. Seeds 44 and 93 ran
+  on a byte copy of the clean run's ECO top and passed, checking 43 of the
+  100; the rest are not checked yet (`runs/release_1_2.rst`).
 - Mutants: survivors at both levels, three of them new with the ECO, each
   with its reason in `doc/verification.rst`.
 - `flow/eco/abstract.tcl` stops when a view's figure without derates differs
   from its own measurement. `scripts/eco_abstract_fault` plants that fault (it
   hands the step a view that already carries the derates) and passes only if
-  the step refuses it; `make signoff` runs it after the ECO. So far it has run
-  once outside `make signoff`, on the ECO lane of the clean rebuild of
-  1da21a1 (SS view, 2 threads, 5 min 24 s), and passed: the step stopped on
-  `adc_frame` rise hold to `fclk` rise, 41.53 ps without derates against the
-  view's 48.77 ps.
+  the step refuses it; `make signoff` runs it after the ECO. In the clean run
+  of `d75cde8` it passed (369 s): the step stopped on `adc_frame` rise hold
+  to `fclk` rise, 41.53 ps without derates against the view's 48.77 ps.
 
 ## Using it
 
