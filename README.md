@@ -83,11 +83,10 @@ made for a report, and the ECO patch of release 1.2:
 The floorplan fixes the die at 533.736 x 178.470 um (95,256 um2) and the lane
 at 112.536 x 129.600 um (14,585 um2); both stand as goals in the locked limits.
 
-Placed instances: release 1.2 places 234,876 instances without fill and
-decap, four lanes of 55,031 (53,139 cells and 1,892 taps), 11,550 cells
+Placed instances: release 1.2 places 234,835 instances without fill and
+decap, four lanes of 55,031 (53,139 cells and 1,892 taps), 11,509 cells
 and 3,184 taps at the top and the 18 SRAMs, against an estimate of 133,000
-(the top that make rebuilds; the moved top of release 1.1's records has
-11,437 cells).
+(the top that the clean run of `d75cde8` built).
 The lane is nearly twice its estimate of 30,000: each lane holds 8,673 flops,
 all of them scan flops, and the FFTs' and the correction's arithmetic maps
 to many small ASAP7 cells (48,607 cells after synthesis); the clock tree,
