@@ -94,8 +94,8 @@ $(ECO_LANE)/reports/eco_changes.tsv: $(ECO_LANE)/6_final.odb flow/eco/changes.tc
 
 # top: release 1.1's database and wiring over the ECO lane's views and GDS
 $(ECO_TOP)/top_final.stamp: $(ECO_LANE_VIEWS) $(ECO_LANE)/6_final.odb FORCE | $(ECO_TOP)/logs $(ECO_TOP)/reports
-	@scripts/content_stamp $@ $(ECO_LANE)/brc_lane.lef $(ECO_LANE)/6_final.gds $(RELEASE_TOP)/6_final.def \
-	  $(RELEASE_TOP)/6_final.spef $(RELEASE_TOP)/1_synth.v $(TOP_OPEN) flow/eco/top.tcl scripts/def_to_gds.py
+	@scripts/content_stamp $@ $(ECO_LANE)/brc_lane.lef $(ECO_LANE)/brc_lane_SS.lib $(ECO_LANE)/6_final.gds $(RELEASE_TOP)/6_final.def \
+	  $(RELEASE_TOP)/6_final.spef $(RELEASE_TOP)/1_synth.v $(TOP_OPEN) constraints/brc.func.sdc flow/eco/top.tcl flow/eco/swap.tcl scripts/def_to_gds.py
 
 $(ECO_TOP)/6_final.odb: $(ECO_TOP)/top_final.stamp
 	$(ECO_TOP_ENV) $(OPENROAD_RUN) -log $(ECO_TOP)/logs/6_final.log flow/eco/top.tcl

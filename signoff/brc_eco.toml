@@ -8,12 +8,15 @@ odb = "build/brc_eco/6_final.odb"
 gds = "build/brc_eco/6_final.gds"
 
 # release 1.1's top, over the ECO lane's views and GDS: its own cells, places
-# and wires stay as they are
+# and wires stay as they are. Its logic is kept rather than its netlist, since
+# the ECO's top stage swaps cells on paths into the lanes to SLVT cells of the
+# same size (flow/eco/swap.tcl); the goals below allow those swaps and nothing
+# else, and build/brc_eco/reports/eco_swaps.tsv lists them.
 [frozen]
 start = "build/brc/6_final.odb"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.2 changes the lane alone; the top is release 1.1's, timed again on the new lane views"
+reason = "release 1.2 changes the lane alone; the top is release 1.1's, timed again on the new lane views, with flavour swaps where those views take setup slack"
 
 [[goal]]
 figure = "cells_added"
@@ -26,6 +29,11 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the flavour swaps of flow/eco/swap.tcl: two on the top as make builds it
+[[goal]]
+figure = "cells_resized"
+max = 2
 
 [[goal]]
 figure = "nets_rerouted"

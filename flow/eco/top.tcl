@@ -1,8 +1,23 @@
 source flow/common/open.tcl
 
+source flow/eco/swap.tcl
+
 # release 1.1's top, placement and wiring as they are, over the ECO lane's abstract
+load_libraries {SS}
 read_lefs
 read_def $::env(RELEASE_DIR)/6_final.def
+
+# Timed at SS in functional mode on the ECO lane's views and release 1.1's
+# parasitics, as sign-off times it. The target: release 1.1's top as make
+# builds it has +2.02 ps of setup on its worst path (runs/top_slew_fix.rst),
+# so the paths into the lanes, which the new views alone change, get flavour
+# swaps until each has 3 ps, and the ECO gives none of the top's margin away.
+set ::clock_tree_built 1
+read_constraints
+read_spef $::env(RELEASE_DIR)/6_final.spef
+report_worst_slack -max
+eco_swap_paths 3.0 20 $build/reports/eco_swaps.tsv
+report_worst_slack -max
 check_placement
 write_def $build/6_final.def
 write_verilog $build/6_final.v
