@@ -1,3 +1,4 @@
+import hashlib
 import json
 import subprocess
 import sys
@@ -85,3 +86,64 @@ def test_a_failed_drc_run_cannot_count(tmp_path):
     result = run(tmp_path, "cell\ta\t1\t1\t2\t2\n", ("1", tmp_path / "seed1"))
     assert result.returncode == 2
     assert "did not pass" in result.stdout
+
+
+# a 1 x 1 um cell placed in window column 2 row 1 of the 40 x 20 um die
+LEF = "MACRO BUFx2_SL\n  CLASS CORE ;\n  SIZE 1.0 BY 1.0 ;\nEND BUFx2_SL\n"
+TOP_DEF = DEF.replace("END DESIGN", "COMPONENTS 1 ;\n    - buf1 BUFx2_SL + PLACED ( 25000 15000 ) FS ;\nEND COMPONENTS\nEND DESIGN")
+SWAPS = "instance\tfrom\tto\tendpoint\tslack_before_ps\nbuf1\tBUFx2_L\tBUFx2_SL\tu_lane0/a\t-0.17\n"
+
+
+def run_swaps(tmp_path, gds, older, *runs):
+    (tmp_path / "top.def").write_text(TOP_DEF)
+    (tmp_path / "cells.lef").write_text(LEF)
+    (tmp_path / "changes.tsv").write_text("cell\ta\t1\t1\t2\t2\n")
+    (tmp_path / "swaps.tsv").write_text(SWAPS)
+    command = [sys.executable, str(ROOT / "scripts" / "eco_drc_windows"), "--changes", str(tmp_path / "changes.tsv"),
+               "--def", str(tmp_path / "top.def"), "--swaps", str(tmp_path / "swaps.tsv"),
+               "--lef", str(tmp_path / "cells.lef"), "--gds", str(gds), "--python", KLAYOUT_PYTHON]
+    for digest in older:
+        command += ["--older-gds", digest]
+    for seed, folder in runs:
+        command += ["--run", f"{seed}={folder}"]
+    return subprocess.run(command, capture_output=True, text=True, check=False)
+
+
+def read_gds(folder, digest):
+    report = json.loads((folder / "report.json").read_text())
+    report["inputs"] = {"build/top/6_final.gds": digest}
+    (folder / "report.json").write_text(json.dumps(report))
+
+
+def test_a_swapped_cell_checked_on_the_judged_gds(tmp_path):
+    gds = tmp_path / "final.gds"
+    gds.write_bytes(b"new")
+    make_run(tmp_path / "seed1", [(0, 0), (2, 1)])
+    read_gds(tmp_path / "seed1", hashlib.sha256(b"new").hexdigest())
+    result = run_swaps(tmp_path, gds, [], ("1", tmp_path / "seed1"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "window column 2 row 1 (swapped cell): 1" in result.stdout
+    assert "2 of 2 changed windows checked" in result.stdout
+
+
+def test_a_run_on_an_older_gds_does_not_count_for_a_swapped_cell(tmp_path):
+    gds = tmp_path / "final.gds"
+    gds.write_bytes(b"new")
+    old = hashlib.sha256(b"old").hexdigest()
+    make_run(tmp_path / "seed1", [(0, 0), (2, 1)])
+    read_gds(tmp_path / "seed1", old)
+    result = run_swaps(tmp_path, gds, [old], ("1", tmp_path / "seed1"))
+    assert result.returncode == 1
+    assert "window column 0 row 0: 1" in result.stdout
+    assert "window column 2 row 1 (swapped cell): not checked" in result.stdout
+    assert "seed 1: 1 of its 2 windows hold a change that it counts for" in result.stdout
+
+
+def test_a_run_on_an_unnamed_gds_cannot_run(tmp_path):
+    gds = tmp_path / "final.gds"
+    gds.write_bytes(b"new")
+    make_run(tmp_path / "seed1", [(0, 0), (2, 1)])
+    read_gds(tmp_path / "seed1", hashlib.sha256(b"other").hexdigest())
+    result = run_swaps(tmp_path, gds, [], ("1", tmp_path / "seed1"))
+    assert result.returncode == 2
+    assert "read neither" in result.stdout
