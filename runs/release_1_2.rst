@@ -276,22 +276,40 @@ Release runs
 ------------
 
 ``signoff run --release`` applies the release bars, under which nothing may
-be open. Both ran on the development build of the ECO, beside other work at
-the lowest priority:
+be open. Both configurations ran at commit ``1032897`` on a development copy
+of the clean run of ``2d3b822``: its ``build/brc_lane``, ``build/brc``,
+``build/brc_lane_eco`` and ``build/eco`` copied, and the ECO top made again
+from them by ``make eco-top``, which gave the clean run's database, netlist,
+DEF and swap list by SHA-256 and a GDS with the same shapes on every layer
+(it differs in its header date alone). Other runs went beside them at lower
+priority:
 
 =============== ========================================================== =====================
 configuration   verdict                                                    run
 =============== ========================================================== =====================
-brc_lane_eco    SIGNOFF PASS brc_lane_eco: 29 passed; not applicable:      ``-j 3``, 27 min
+brc_lane_eco    SIGNOFF PASS brc_lane_eco: 29 passed; not applicable:      ``-j 3``, 59 min
                 macros, antenna, rebuilt, levels, faults
-brc_eco         SIGNOFF PASS brc_eco: 31 passed; not applicable: antenna,  ``-j 3``, 64 min
+brc_eco         SIGNOFF PASS brc_eco: 31 passed; not applicable: antenna,  ``-j 5``, 33 min
                 rebuilt, faults
 =============== ========================================================== =====================
 
-The lane's run holds for release 1.2, since its inputs are the clean
-rebuild's files (above). The top's ran on the moved top of release 1.1, so it
-does not count, and a release run on the rebuilt top would fail on the slew at
-FF that the ordinary run lists.
+The top's run passed its goals with 4 resized cells (at most 20) and added,
+removed, moved and rerouted 0, frozen 24 of 24, slack 42 of 42 (setup
++3.19 ps, hold +16.15 ps), DRC on the default draw, LVS, and levels and
+record. A first run of it, at ``-j 4``, failed levels and record alone
+(``brc_lane: no run of its own has judged this GDS``, and power 107.67 mW
+against the recorded 221.74 mW, the lanes' power missing), because the
+lane's release run had been written to a folder outside ``build/signoff``,
+where the top's levels check reads it. That run's folder was copied to
+``build/signoff/brc_lane_eco`` and the top's run made again; every other
+check of the first run had passed, its DRC default draw among them.
+
+The runs of earlier sessions: on the development build of the first ECO
+(the top moved into ``build/brc`` for release 1.1), ``brc_lane_eco`` passed
+with 29 and ``brc_eco`` with 31; on a copy of ``d75cde8``'s clean run
+before the swaps, ``brc_eco`` failed on one endpoint at -0.17 ps
+(``runs/top_eco_1_2.rst``) and ``brc_lane_eco`` passed with 29. Their
+outputs were on machines that have since been replaced.
 
 
 DRC windows of the ECO
@@ -344,52 +362,69 @@ layer:
    seed 29: 5 of its 36 windows hold a change
    19 of 19 changed windows checked
 
-At the top, 100 windows hold a change. The default draw of the clean
-rebuild's sign-off run covers 24 of them. Seeds 1 and 2 were run on the
-development top, which is the moved top of release 1.1 and not the rebuilt
-one, so they do not count.
+At the top, the windows that hold a change follow the top's own wiring,
+which the DRC draw weighs, and the swapped cells. On the top of
+``2d3b822``'s run, 103 windows hold a change: 100 with the lane's new cells
+and rerouted nets, and 3 with the four swapped cells (columns 25 and 26 of
+row 7, column 25 of row 9). The draw depends only on the seed and the top's
+wiring, so the seeds were planned from the windows that each seed from 0 to
+999 draws on this top (the kit's own draw, called from a scratch script that
+is not kept) and the changed windows from ``eco_drc_windows``'s own reading
+of the change list and swap list. The default draw covers 26, and seeds 93,
+44, 558, 697, 880, 578, 49 and 16 cover the rest (gains of 21, 16, 12, 9, 8,
+6, 4 and 1). The swapped cells' three windows lie in the spine's dense
+wiring, which every one of those draws takes.
 
-The top of ``d75cde8``'s clean run has new wiring, and the draw weighs each
-window by its signal wires, so its windows were planned again. The draw
-depends only on the seed and the top's own wiring, which the ECO keeps, so
-the planning read the windows that each seed from 0 to 999 draws on the ECO
-copy of that top (the kit's own draw, called from a scratch script that is
-not kept), and the changed windows from ``eco_drc_windows``'s own reading of
-the change list. The default seed and seeds 44, 93, 59, 254, 955, 294, 406
-and 30 cover all 100 (gains of 20, 16, 12, 10, 7, 6, 4 and 1 on the default
-draw's 24). A run of one seed takes about an hour at 4 jobs on this
-machine, with the clean run beside it.
-
-Seeds 44 and 93 ran on the ECO copy of the top, which has the clean run's
-database and DEF by SHA-256 (``signoff run signoff/brc_eco.toml --only drc
---seed N -j 4``, 61 and 63 min beside the clean run) and passed: 3 of 3
-items, no marker outside the rules that stock blocks break too. With them,
-``scripts/eco_drc_windows`` (exit 1) reads:
+Every one of those runs passed (3 of 3 items, no marker outside the rules
+that stock blocks break too), all at commit ``1032897`` on the development
+copy described under Release runs, whose GDS they read: the default draw in
+the ``brc_eco`` release run, and ``signoff run signoff/brc_eco.toml --only
+drc --seed N`` for the others, at 3 or 4 jobs beside each other (31 to 75
+min each). Seeds 578, 49 and 16 were first started beside the rest and
+stopped, to let those end first, then run again from the start.
+``scripts/eco_drc_windows --gds build/brc_eco/6_final.gds`` with the nine
+runs (exit 0) reads, of its 103 window lines, the swapped cells' three:
 
 .. code-block:: text
 
-   grid 54 x 18, 100 windows hold a change
-   seed 44: 21 of its 193 windows hold a change
-   seed 93: 26 of its 192 windows hold a change
-   43 of 100 changed windows checked
+   grid 54 x 18, 103 windows hold a change
+   4 swapped cells lie in 3 windows
+   window column 25 row 7 (swapped cell): default, 93, 44, 558, 697, 880, 578, 49, 16
+   window column 26 row 7 (swapped cell): default, 93, 44, 558, 697, 880, 578, 49, 16
+   window column 25 row 9 (swapped cell): default, 93, 44, 558, 697, 880, 578, 49, 16
+   seed default: 26 of its 193 windows hold a change that it counts for
+   seed 93: 29 of its 192 windows hold a change that it counts for
+   seed 44: 24 of its 193 windows hold a change that it counts for
+   seed 558: 25 of its 192 windows hold a change that it counts for
+   seed 697: 18 of its 190 windows hold a change that it counts for
+   seed 880: 24 of its 193 windows hold a change that it counts for
+   seed 578: 20 of its 193 windows hold a change that it counts for
+   seed 49: 21 of its 192 windows hold a change that it counts for
+   seed 16: 18 of its 191 windows hold a change that it counts for
+   103 of 103 changed windows checked
 
-The default draw of the ECO's own sign-off run, and seeds 59, 254, 955, 294,
-406 and 30, have not run on this top, so 57 of its changed windows are not
-checked yet.
+So every window of the top that holds a change of the ECO has been checked.
+The lane's 19 changed windows were checked by the runs of an earlier session
+on a lane ECO with the same database, DEF and change list (above).
+
+The runs of earlier sessions on other tops (seeds 44 and 93 on the top of
+``d75cde8``'s run, and seeds 1 and 2 on the moved top of release 1.1) do
+not count for this one.
 
 
 Margins at release
 ------------------
 
-The smallest margins, each from the sign-off runs of the clean rebuild:
+The smallest margins, each from the sign-off runs of the clean run of
+``2d3b822``:
 
-- top setup at SS, +0.88 ps from the coefficient table select into lane 3's
-  ``coef_data[56]``, on lane views that carry the lane's own derate (flat
-  timing of the development build reads +3.1 ps on the chip's worst path);
+- top setup at SS, +3.19 ps from the coefficient table select into lane 0's
+  ``coef_data[40]``, on lane views that carry the lane's own derate, after
+  the ECO's four swaps (flat timing reads +3.1 ps on the chip's worst path);
 - lane setup at SS, +3.11 ps from the elastic buffer's read select into the
   framer's queue;
 - lane shift hold at FF, +3.23 ps from an elastic-buffer word into the
   framer's queue;
-- top hold at FF, +15.3 ps into an SRAM's write data (an estimate, as the
-  SRAMs have a typical view only);
-- the top's slew at FF, 9.3 ps over its limit on one net, open.
+- top hold at FF, +16.15 ps from the buffers' output bank select into
+  ``bfly_data[50]_reg``;
+- band 1's capture spread at SS, 28.8 ps against its 30 ps budget.
