@@ -75,10 +75,16 @@ rebuild_1_1_top_signoff,brc,signoff,20.28,,15.27,,0,11550,,release_1_2.rst
 clean_d75cde8_lane_signoff,brc_lane,signoff,3.09,,1.56,,0,53126,8025.4,release_1_2.rst
 clean_d75cde8_top_grt,brc,5_1_grt,-15.78,-97.83,20.03,,,11509,,top_slew_fix.rst
 clean_d75cde8_top_final,brc,6_final,2.02,0,11.40,,,11509,,top_slew_fix.rst
-clean_d75cde8_top_signoff,brc,signoff,2.02,,11.40,,0,11509,,release_1_2.rst
+clean_d75cde8_top_signoff,brc,signoff,2.02,,11.40,,0,11487,,release_1_2.rst
 clean_2d3b822_lane_signoff,brc_lane,signoff,3.09,,1.56,,0,53126,8025.4,release_1_2.rst
 clean_2d3b822_top_grt,brc,5_1_grt,-23.29,-239.40,20.01,,,11569,,release_1_2.rst
 clean_2d3b822_top_final,brc,6_final,4.37,0,16.15,,,11569,,release_1_2.rst
 clean_2d3b822_top_signoff,brc,signoff,4.37,,16.15,,0,11547,,release_1_2.rst
 clean_2d3b822_lane_eco_signoff,brc_lane,signoff,3.11,,3.23,,0,53139,8028.2,release_1_2.rst
 clean_2d3b822_top_eco_signoff,brc,signoff,3.19,,16.15,,0,11547,,release_1_2.rst
+clean_aa8ed17_lane_signoff,brc_lane,signoff,3.09,,1.56,,0,53126,8025.4,release_1_2.rst
+clean_aa8ed17_top_grt,brc,5_1_grt,-15.78,-97.83,20.03,,,11509,,release_1_2.rst
+clean_aa8ed17_top_final,brc,6_final,2.02,0,11.40,,,11509,,release_1_2.rst
+clean_aa8ed17_top_signoff,brc,signoff,2.02,,11.40,,0,11487,,release_1_2.rst
+clean_aa8ed17_lane_eco_signoff,brc_lane,signoff,3.11,,3.23,,0,53139,8028.2,release_1_2.rst
+clean_aa8ed17_top_eco_signoff,brc,signoff,2.02,,11.40,,0,11487,,release_1_2.rst

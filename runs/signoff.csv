@@ -1,32 +1,32 @@
 name,figure,value
 brc,bench_capacity_gsps,3.7194
-brc,cell_area_um2,1273.62
+brc,cell_area_um2,1269.54
 brc,core_area_um2,92732
 brc,die_area_um2,95255.9
 brc,excepted_endpoints,98
 brc,exceptions,13
-brc,hold_slack_ns,0.016154
+brc,hold_slack_ns,0.011396
 brc,max_delays_ns,0.941
 brc,period_ns,0.941
-brc,power_mw,221.733
-brc,setup_slack_ns,0.004371
+brc,power_mw,221.725
+brc,setup_slack_ns,0.002018
 brc,synth_cells,5970
 brc,timed_endpoints,6504
-brc,wire_length_um,226796
+brc,wire_length_um,226668
 brc_eco,bench_capacity_gsps,3.7194
-brc_eco,cell_area_um2,1273.62
+brc_eco,cell_area_um2,1269.54
 brc_eco,core_area_um2,92732
 brc_eco,die_area_um2,95255.9
 brc_eco,excepted_endpoints,98
 brc_eco,exceptions,13
-brc_eco,hold_slack_ns,0.016154
+brc_eco,hold_slack_ns,0.011396
 brc_eco,max_delays_ns,0.941
 brc_eco,period_ns,0.941
-brc_eco,power_mw,221.744
-brc_eco,setup_slack_ns,0.003188
+brc_eco,power_mw,221.736
+brc_eco,setup_slack_ns,0.002018
 brc_eco,synth_cells,5970
 brc_eco,timed_endpoints,6504
-brc_eco,wire_length_um,226796
+brc_eco,wire_length_um,226668
 brc_lane,bench_capacity_gsps,3.7194
 brc_lane,cell_area_um2,8025.44
 brc_lane,core_area_um2,14066.3

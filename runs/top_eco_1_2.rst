@@ -104,8 +104,9 @@ electrical 13 of 13, placement and structure pass; the goals item on the
 bench figure could not be judged in a run without the bench. The swapped
 cells' DRC windows are in ``runs/release_1_2.rst``.
 
-The clean run of ``2d3b822`` built another top (make does not rebuild the
-top byte for byte from one machine to another, ``runs/release_1_2.rst``),
+The clean run of ``2d3b822`` built another top (the top's clock-tree stage
+mirrors one of two clock buffers in one run and the other in another, so
+make builds one of two tops, ``runs/release_1_2.rst``),
 with +4.37 ps of setup and +16.15 ps of hold at sign-off on release 1.1's
 views. On it the stage read -0.27 ps and made four swaps
 (``build/brc_eco/reports/eco_swaps.tsv`` of that run):
@@ -126,6 +127,13 @@ That run's sign-off of the ECO read setup +3.19 ps, from
 ``d75cde8``; every other check passed. Since the count follows the top that
 make builds, the bound is now the stage's own limit of 20 (commit
 ``1032897``).
+
+The clean run of ``aa8ed17``, which signs off release 1.2, built
+``d75cde8``'s top again, byte for byte, and its ECO stage made the two swaps
+of the first table above. Its sign-off of the ECO passed: goals with 2
+resized cells (at most 20), frozen 24 of 24, slack 42 of 42 with setup
++2.02 ps (the top's own path into ``bfly_data[105]``) and hold +11.40 ps at
+FF, DRC on the default draw and LVS.
 
 Mutants
 -------
