@@ -6,6 +6,210 @@ Release 1.2 is release 1.1 with the acq_data ECO (``runs/lane_eco_1_2.rst``,
 ``acqN_valid`` is low. It is built by ``make signoff`` from a clean checkout,
 which builds release 1.1 first and the ECO on its databases.
 
+Clean rebuild of aa8ed17
+------------------------
+
+This is the run that signs off release 1.2. ``make signoff THREADS=13`` ran
+on a fresh clone of commit ``aa8ed17`` (the flow and sign-off configuration
+of ``1032897``, with records after it) in a folder of its own, from 12:41 to
+15:38 UTC (2 h 57 min 26 s), on the machine that ran the clean rebuild of
+``2d3b822`` below (AMD EPYC, CPU family 0x17 model 0x31, 15 cores; the same
+boot). Beside it ran only builds of the top through global routing on two
+CPUs at the lowest priority (Reproducibility of the top, below). It ended
+with ``19 passed, 0 failed``:
+
+==================== ======== ===============================================================
+step                 time     result
+==================== ======== ===============================================================
+build_brc_lane       5,792 s  ok
+signoff_brc_lane     512 s    SIGNOFF PASS brc_lane: 26 passed
+eco_brc_lane         1,272 s  ok (37 cells added, 24 removed)
+eco_abstract_fault   236 s    eco_abstract_fault: PASS, the step refused the derated SS view
+                              (adc_frame rise hold to fclk rise, 41.53 ps without derates, the
+                              view 48.77 ps)
+signoff_brc_lane_eco 747 s    SIGNOFF PASS brc_lane_eco: 27 passed
+reset_x_eco          5 s      RESET-X PASS: control outputs and acqN_data known and at reset
+                              values in 541 cycles
+build_brc            2,055 s  ok
+signoff_brc          1,010 s  SIGNOFF PASS brc: 28 passed
+scan_shift           87 s     SCAN-SHIFT PASS: 10 chains
+reset_x              3 s      RESET-X PASS: control outputs known and at reset values in 541 cycles
+flat_timing          136 s    flat timing: pass in all four
+targets              144 s    targets: 47 passed, 0 missed, 0 not measured
+capture              271 s    capture report: every band within 30 ps of its median, window met
+                              at SS and FF
+eco_brc              20 s     ok (2 flavour swaps)
+signoff_brc_eco      789 s    SIGNOFF PASS brc_eco: 29 passed
+scan_shift_eco       104 s    SCAN-SHIFT PASS: 10 chains
+flat_timing_eco      167 s    flat timing: pass in all four
+targets_eco          161 s    targets: 47 passed, 0 missed, 0 not measured
+capture_eco          322 s    capture report: every band within 30 ps of its median, window met
+                              at SS and FF
+==================== ======== ===============================================================
+
+Each sign-off verdict reads, besides, ``not applicable`` for ``lock`` (the
+clone has no lock folder beside it) and ``record``, and the run wrote
+``runs/signoff.csv`` in the clone; the rows that it wrote are those of
+``runs/signoff.csv`` now. The ECO top's goals: cells added, removed and moved
+0, nets rerouted 0, cells resized 2 (at most 20); frozen 24 of 24; slack 42
+of 42.
+
+The lane and the lane ECO rebuild byte for byte for the fourth time: their
+final databases, netlists, DEFs, abstracts, views and change list have the
+SHA-256 listed under the clean rebuild of ``d75cde8`` below, and their GDS
+files have the same shapes on every layer as those of ``2d3b822``'s run
+(KLayout's layout compare; the headers differ in their dates). The top's
+final database, netlist and DEF have the SHA-256 of ``d75cde8``'s run, not
+those of ``2d3b822``'s (Reproducibility of the top, below). The ECO's top
+stage made the same two swaps as on ``d75cde8``'s top
+(``runs/top_eco_1_2.rst``). The SHA-256 of this run's ECO top:
+
+.. code-block:: text
+
+   57fd9f1f1b9cdc7ac54554c7825bba58ec2d5e331ef64f64b87036da9b679f59  build/brc_eco/6_final.odb
+   8442e111888a97916971bd6f952d8cd65f2a2cff95b7a906ddd9342ddc6f2ccc  build/brc_eco/6_final.v
+   6bf566fd4983cb3c69453c0bd0956aa941673b5f31d604d6bd52c653fcd4fd9d  build/brc_eco/6_final.def
+   bc4cc1cf22100ce4fb9062847622f666ae4956263e361be73909712091d5f884  build/brc_eco/6_final.gds
+   d0e8d8a638bc81a2d61e92ae8dfd7344fcbb4b245ef038ad28b75d4cd05776db  build/brc_eco/reports/eco_swaps.tsv
+
+Sign-off figures of release 1.2 from this run (``runs/signoff.csv``):
+
+================================ ====================================================================
+figure                           value
+================================ ====================================================================
+top setup, func SS               +2.02 ps, ``u_butterfly.part_pipe[17]_reg`` to ``bfly_data[105]_reg``
+                                 (inside the top; every path into a lane has at least 3 ps after the
+                                 swaps), as release 1.1's top of the same run
+top hold, func FF                +11.40 ps, ``read_index[1]_reg`` to ``u_butterfly.part_pipe[13]_reg``
+                                 (scan input), as release 1.1's top
+lane setup, func SS              +3.11 ps (release 1.1: +3.09 ps)
+lane hold, func FF; shift FF     +8.76 ps; +3.23 ps (release 1.1: +8.76 ps; +1.56 ps)
+top placed cells                 11,487 (without lanes, SRAMs and 3,184 taps)
+IR drop, top                     1.343% VDD, 1.288% VSS
+power, chip                      221.74 mW
+================================ ====================================================================
+
+The own scripts on the ECO: flat timing func SS setup +2.0 ps, hold
++27.0 ps; func FF hold +7.7 ps; shift SS setup +539.6 ps, hold +29.9 ps;
+shift FF hold +11.4 ps. Targets: lane utilization 57.5%, SLVT share 16.3%
+(lane) and 15.3% (top), core_clk insertion 515.2 ps at SS and 333.2 ps at
+FF, skew 64.0 ps on the chip and 33.6 ps in each lane at SS, fclk insertion
+96.4 to 175.8 ps and skew 12.9 to 18.1 ps, summed IR drop 1.72% VDD and
+1.63% VSS. Capture: at most 22.2 ps from its band's median (band 2 at SS),
+windows met with at least 359.8 ps of setup and 346.9 ps of hold. On
+release 1.1's databases of the same run the figures are the same but for
+lane utilization 57.4%, SLVT share 8,642 of 53,126 cells in the lane and
+1,752 of 11,487 at the top, chip skew at FF 47.7 ps against 47.8 ps, and
+band 0's hold window 347.0 ps.
+
+Reproducibility of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reading of the run of ``2d3b822`` below, that the top's flow gives
+another top on another machine, is wrong. This run, on the same machine and
+boot as that one, from the same flow files, built ``d75cde8``'s top byte for
+byte, which an earlier machine had built. So the top's flow gives one of at
+least two tops, and the difference between them is not one of machines.
+
+The two tops are the same through placement (``3_place.odb``) and part at
+the clock-tree stage, whose logs are the same line for line up to
+``optimize_mirroring``: ``HPWL after 210250.6 u`` in this run,
+``210250.1 u`` in ``2d3b822``'s. The two ``4_cts.odb`` files
+have the same cells, masters, places and connections and differ in the
+orientation of two cells alone, the chained clock buffers
+``core_sram_band3_1`` and ``core_sram_band3_2`` (BUFx12f, SLVT) that drive
+band 3's SRAMs: R0 and R180 in this run, MY and MX in ``2d3b822``'s, on
+rows of R0 and MX. So this run mirrors ``core_sram_band3_2`` and
+``2d3b822``'s ``core_sram_band3_1`` about the vertical axis, which only
+``optimize_mirroring`` does, and the 0.5 um lies on the net from
+``core_sram_band3_2`` to the next buffer of the chain. Why the stage
+mirrors one buffer in one run and the other in another was not found.
+Everything after that stage follows from its database: each of the
+two tops has been rebuilt to the last byte from it (``d75cde8``'s on two
+machines, ``2d3b822``'s through global routing in a second clone).
+
+Five more builds of the top through global routing, on this machine, on
+byte copies of the lane, took ``2d3b822``'s branch: one in another clone (under the clean
+rebuild of ``2d3b822`` below), and, on two CPUs at the lowest priority
+(``taskset -c 13,14``, 13 threads), one as it is, one with the C library's
+FMA, AVX and AVX2 code paths turned off
+(``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA,-AVX``) and one in a clone on
+tmpfs. Every stage of each had the SHA-256 of the others. So in these
+builds neither the CPU count, nor the C library's vector code paths, nor
+the file system or the clone's path switched the branch; what decides it
+has not been found. Of the seven builds
+of this flow's top on record, two took the branch of this run.
+
+The flow is not changed for release 1.2, since that would change the top
+that this run signs off. Setting the two buffers' orientation and fixing
+them before the stage's ``optimize_mirroring``, or leaving that call out of
+the top's clock-tree stage, would remove the choice; either gives a third
+top, which a later release would have to sign off.
+
+Release runs on this run's databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/brc_eco.toml --release -j 5`` ran at commit
+``aa8ed17`` on a development copy of this run's ``build/`` (a byte copy of the
+clone's), from 15:45 to 16:23 UTC, beside the DRC runs below:
+
+.. code-block:: text
+
+   SIGNOFF PASS brc_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Among them: lock, goals 7 of 7 (cells resized 2, at most 20), frozen 24 of
+24, slack 42 of 42 (setup +2.02 ps, hold +11.40 ps), DRC on the default draw
+(3 of 3), LVS, levels (on this run's own sign-off of the lane ECO, which
+judged the same GDS) and record, whose figures equal those of the clean
+run. The lane ECO's release run (``SIGNOFF PASS brc_lane_eco: 29 passed``,
+Release runs on the databases of ``2d3b822``'s run, below) was not run
+again: it judged a lane ECO with the same database, netlist, DEF, views and
+change list by SHA-256 as this run's, and a GDS with the same shapes on
+every layer.
+
+DRC windows of the ECO on this run's top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On this run's top, 102 windows hold a change: 100 with the lane's new cells
+and rerouted nets, as on the other top, and 2 with the two swapped cells
+(column 26 of row 7 and column 25 of row 9). The DRC draw weighs the top's
+wiring, which differs from that of ``2d3b822``'s top, so 956 of the seeds
+0 to 999 draw other windows here, and the seeds were planned again in the
+same way (the kit's own draw, called from a scratch script that is not kept,
+against ``eco_drc_windows``'s reading of the change and swap lists): the
+default draw covers 26, and seeds 44, 93, 59, 254, 955, 294, 406 and 30 the
+rest (gains of 20, 16, 12, 10, 7, 6, 4 and 1).
+
+``signoff run signoff/brc_eco.toml --only drc --seed N -j 2`` ran for each of
+the eight at commit ``aa8ed17``, all side by side from 15:52 UTC (74 to
+77 min each), on the development copy, whose ECO top is a byte copy of this
+run's; every one passed (3 of 3 items, no marker outside the 16 to 18 rules that
+stock blocks break too). With the default draw of the release run above,
+``scripts/eco_drc_windows --gds build/brc_eco/6_final.gds`` (exit 0) reads,
+of its 102 window lines, the swapped cells' two:
+
+.. code-block:: text
+
+   grid 54 x 18, 102 windows hold a change
+   2 swapped cells lie in 2 windows
+   window column 26 row 7 (swapped cell): default, 44, 93, 59, 254, 955, 294, 406, 30
+   window column 25 row 9 (swapped cell): default, 44, 93, 59, 254, 955, 294, 406, 30
+   seed default: 26 of its 193 windows hold a change that it counts for
+   seed 44: 23 of its 193 windows hold a change that it counts for
+   seed 93: 28 of its 192 windows hold a change that it counts for
+   seed 59: 25 of its 195 windows hold a change that it counts for
+   seed 254: 23 of its 193 windows hold a change that it counts for
+   seed 955: 22 of its 193 windows hold a change that it counts for
+   seed 294: 13 of its 194 windows hold a change that it counts for
+   seed 406: 12 of its 189 windows hold a change that it counts for
+   seed 30: 20 of its 193 windows hold a change that it counts for
+   102 of 102 changed windows checked
+
+So every window of the release's top that holds a change of the ECO has
+been checked. The lane's 19 changed windows were checked on a lane ECO with
+the same database, DEF and change list (DRC windows of the ECO, below).
+
+
 Clean rebuild of 2d3b822
 ------------------------
 
@@ -64,18 +268,24 @@ figure                           ``d75cde8``'s run   ``2d3b822``'s run
 ================================ =================== ===================
 cells at global route            11,509              11,569
 setup at global route            -15.78 ps           -23.29 ps
-placed cells at sign-off         11,509              11,547
+placed cells at sign-off         11,487              11,547
 setup at sign-off (func SS)      +2.02 ps            +4.37 ps
 hold at sign-off (func FF)       +11.40 ps           +16.15 ps
 wire length                      226,668 um          226,796 um
 ================================ =================== ===================
+
+The placed cells of ``d75cde8``'s top at sign-off, first given here as
+11,509, are 11,487: 11,509 is the flow's count, which takes in the 4 lanes
+and 18 SRAMs (the clean run of ``aa8ed17`` rebuilt that top byte for byte and
+its sign-off reads 11,487).
 
 On the same machine the top repeats: ``make THREADS=13 brc-grt`` in
 another fresh clone, on a copy of this run's lane, wrote synthesis,
 floorplan, global placement, placement, clock tree and global route with
 the SHA-256 of this run's, stage by stage. So the top's flow repeats on one
 machine and not from one machine of the kind to another, while the lane's
-does both. Which step of the top reads the machine has not been found. A
+does both. Which step of the top reads the machine has not been found
+(this reading is wrong: see Reproducibility of the top, above). A
 release is therefore what one ``make signoff`` builds, and its figures are
 that run's; the top's margins move by a few picoseconds from machine to
 machine (setup +2.02 ps and +4.37 ps, hold +11.40 ps and +16.15 ps in the
@@ -272,9 +482,11 @@ goals, levels, routing, DRC and LVS pass, with setup +0.88 ps from the
 coefficient table select into lane 3's ``coef_data[56]`` on the derated
 views, and hold +15.3 ps.
 
-Release runs
-------------
+Release runs on the databases of 2d3b822's run
+----------------------------------------------
 
+These runs judged the top of ``2d3b822``'s run; those on the release's own
+databases are under the clean rebuild of ``aa8ed17`` above.
 ``signoff run --release`` applies the release bars, under which nothing may
 be open. Both configurations ran at commit ``1032897`` on a development copy
 of the clean run of ``2d3b822``: its ``build/brc_lane``, ``build/brc``,
@@ -314,6 +526,10 @@ outputs were on machines that have since been replaced.
 
 DRC windows of the ECO
 ----------------------
+
+The lane's part of this section holds for release 1.2; its top's part
+judged the top of ``2d3b822``'s run, and the windows of the release's own
+top are under the clean rebuild of ``aa8ed17`` above.
 
 The DRC check runs the deck on a drawn fifth of the windows, 36 of the
 lane's 156 and 195 of the top's 972 (``--seed`` draws others).
@@ -416,15 +632,17 @@ Margins at release
 ------------------
 
 The smallest margins, each from the sign-off runs of the clean run of
-``2d3b822``:
+``aa8ed17``:
 
-- top setup at SS, +3.19 ps from the coefficient table select into lane 0's
-  ``coef_data[40]``, on lane views that carry the lane's own derate, after
-  the ECO's four swaps (flat timing reads +3.1 ps on the chip's worst path);
+- top setup at SS, +2.02 ps from ``u_butterfly.part_pipe[17]_reg`` into
+  ``bfly_data[105]_reg``, inside the top, as on release 1.1's top of the same
+  run; after the ECO's two swaps every path into a lane has at least 3 ps on
+  lane views that carry the lane's own derate (flat timing reads +2.0 ps on
+  the chip's worst path);
 - lane setup at SS, +3.11 ps from the elastic buffer's read select into the
   framer's queue;
 - lane shift hold at FF, +3.23 ps from an elastic-buffer word into the
   framer's queue;
-- top hold at FF, +16.15 ps from the buffers' output bank select into
-  ``bfly_data[50]_reg``;
-- band 1's capture spread at SS, 28.8 ps against its 30 ps budget.
+- top hold at FF, +11.40 ps from ``read_index[1]_reg`` into the scan input of
+  ``u_butterfly.part_pipe[13]_reg``;
+- capture spread, 22.2 ps at most (band 2 at SS) against its 30 ps budget.

@@ -15,8 +15,8 @@ The routed top of release 1.2 as make builds it, with its four routed lanes
 (R0, R0, MY, MY), cells coloured by unit, the coefficient tables in the
 spine, the band buffer SRAMs along the south edge, the hatched keep-out and
 the M7 straps (`scripts/layout_picture.py top` on the final DEFs of the ECO's
-top and lane from the clean run of `2d3b822`; release 1.2 changes 37 cells
-in each lane and swaps four cells at the top to SLVT).
+top and lane from the clean run of `aa8ed17`; release 1.2 changes 37 cells
+in each lane and swaps two cells at the top to SLVT).
 
 **Release 1.2 is current.** It is release 1.1 with one functional change,
 made as an ECO on release 1.1's routed databases: each `acqN_data` is 0 in
@@ -33,14 +33,14 @@ LEF and Liberty views again; the new views carry the lane's own on-chip
 variation, which release 1.1's leave out (`runs/view_derates.rst`). The top is
 release 1.1's, placement and wiring unchanged, checked again on the new lane
 views and GDS; where those views take setup slack on a path into a lane, the
-top's ECO stage swaps cells to SLVT cells of the same size (four on the top of
-the last clean run), which changes no place or wire (`runs/lane_eco_1_2.rst`,
+top's ECO stage swaps cells to SLVT cells of the same size (two on the top of
+the clean run that signs it off), which changes no place or wire (`runs/lane_eco_1_2.rst`,
 `runs/top_eco_1_2.rst`).
 
 | release | commit | what | status |
 |---|---|---|---|
-| 1.2 | `1032897` (flow and sign-off configuration), records after it | release 1.1 with the acq_data ECO | the last clean `make signoff` (commit `2d3b822`) passed 18 of its 19 steps: SIGNOFF PASS for both levels of release 1.1 and for the lane ECO, and the top ECO failed on its goal of at most 2 resized cells alone (4 on that top); under the bound that `1032897` sets, `signoff run --release` passes both ECO configurations on that run's databases (SIGNOFF PASS brc_lane_eco: 29 passed; SIGNOFF PASS brc_eco: 31 passed), and DRC seeds chosen for it checked all 103 windows of the top that hold a change; no clean `make signoff` has yet run on `1032897` |
-| 1.1 | `567fda6` | the fourth pass | lane rebuilds exactly; the top signed off in `runs/release_1_1.rst` does not rebuild, and release 1.2 builds the top with a changed repair; SIGNOFF PASS at both levels as make rebuilds them in the clean run of `2d3b822` |
+| 1.2 | `1032897` (flow and sign-off configuration), records after it | release 1.1 with the acq_data ECO | signed off: the clean `make signoff THREADS=13` of commit `aa8ed17` passed all 19 steps, SIGNOFF PASS for `brc_lane`, `brc`, `brc_lane_eco` and `brc_eco` and every own script on both releases (`runs/release_1_2.rst`); `signoff run --release` passes both ECO configurations, and DRC seeds chosen for that run's top checked every window that holds a change |
+| 1.1 | `567fda6` | the fourth pass | lane rebuilds exactly; the top signed off in `runs/release_1_1.rst` does not rebuild, and release 1.2 builds the top with a changed repair; SIGNOFF PASS at both levels as make rebuilds them in the clean runs of `2d3b822` and `aa8ed17` |
 | 1.0 | `43b73f2` | the third pass | not signed off (`runs/release_1_0.rst`) |
 
 No release has a tag in this repository: each is named by its commit.
@@ -52,32 +52,35 @@ databases and runs the same on it. Steps that don't depend on each other run
 side by side (`scripts/full_signoff`; each track logs to
 `build/full_signoff`). The ECO's placement and routing sessions run on 8
 threads whatever `THREADS` says, so that it repeats exactly. On a clean clone
-of `2d3b822` it took 3 h 25 min, the lane 1 h 57 min of it; the lane alone
-took 3 h 6 min in the clean run of `d75cde8` and 1 h 33 min in the one of
-`1da21a1`, on other machines of the same kind.
+of `aa8ed17` it took 2 h 57 min, the lane 1 h 37 min of it, and on one of
+`2d3b822` on the same machine 3 h 25 min; the lane alone took 3 h 6 min in
+the clean run of `d75cde8` and 1 h 33 min in the one of `1da21a1`, on other
+machines of the same kind.
 `make handoff` writes release 1.2's views; `make handoff RELEASE=1.1` those of
 release 1.1.
 
 **Release 1.2 from one clean run.** `make signoff THREADS=13` on a fresh
-clone of `2d3b822` (`runs/release_1_2.rst`) rebuilt the lane and the lane's
-ECO byte for byte, as in the two clean runs before it on other machines, and
-passed every step but one: SIGNOFF PASS for `brc_lane`, `brc` and
-`brc_lane_eco`, and every own script at both levels of both releases (scan
-shift 10 of 10 chains, the reset simulation, flat timing in all four,
-`scripts/targets` 47 of 47, the capture report). The top ECO's sign-off
-failed on one goal: the ECO's top stage swapped four cells to SLVT, and the
-configuration allowed two, the count on the top of `d75cde8`'s run. Every
-other check of that run passed, DRC and LVS among them.
+clone of `aa8ed17` (`runs/release_1_2.rst`) passed all 19 steps in 2 h
+57 min: SIGNOFF PASS for `brc_lane` (26 passed), `brc` (28), `brc_lane_eco`
+(27) and `brc_eco` (29), and every own script at both levels of both
+releases (scan shift 10 of 10 chains, the reset simulation, flat timing in
+all four, `scripts/targets` 47 of 47, the capture report). The lane and the
+lane ECO rebuilt byte for byte, as in the three clean runs before it. The
+ECO's top stage swapped two cells to SLVT, and the ECO's goals passed with
+37 cells added and 24 removed in each lane, none moved, 62 nets rerouted,
+and at the top 2 cells resized and nothing else changed. The figures of
+release 1.2 in this README are that run's.
 
-The top does not rebuild byte for byte from one machine to another, while
-the lane does: the top of `2d3b822`'s run differs from `d75cde8`'s (11,547
-placed cells against 11,509, setup +4.37 ps against +2.02 ps) from the same
-flow and lane views, and a second build on the same machine repeated it
-stage by stage through global routing. The swap count follows the top, so
-commit `1032897` bounds it by the stage's own limit of 20. The release runs
-of `runs/release_1_2.rst` judge `2d3b822`'s databases under that bound; a
-clean `make signoff` on `1032897` has not run, and that is the open item of
-release 1.2.
+The top does not always rebuild byte for byte. Its flow gives one of two
+tops, which part at the clock-tree stage: `optimize_mirroring` mirrors one
+of two chained clock buffers of band 3's SRAM clock in one run and the other
+in another, and everything after follows from that choice. This run built
+the top of the clean run of `d75cde8`, made on an earlier machine, byte for
+byte; the run of `2d3b822`, on the same machine as this one, built the other. The
+earlier reading, that the top depends on the machine, was wrong
+(`runs/release_1_2.rst`, Reproducibility of the top). The swap count follows
+the top (two on this one, four on the other), so commit `1032897` bounds it
+by the swap stage's own limit of 20.
 
 The RTL is the one frozen at commit `4f9db92`, with two later changes, each
 made for a report, and the ECO patch of release 1.2:
@@ -91,10 +94,10 @@ made for a report, and the ECO patch of release 1.2:
 The floorplan fixes the die at 533.736 x 178.470 um (95,256 um2) and the lane
 at 112.536 x 129.600 um (14,585 um2); both stand as goals in the locked limits.
 
-Placed instances: release 1.2 places 234,873 instances without fill and
-decap, four lanes of 55,031 (53,139 cells and 1,892 taps), 11,547 cells
+Placed instances: release 1.2 places 234,813 instances without fill and
+decap, four lanes of 55,031 (53,139 cells and 1,892 taps), 11,487 cells
 and 3,184 taps at the top and the 18 SRAMs, against an estimate of 133,000
-(the final DEFs of the clean run of `2d3b822`).
+(the final DEFs of the clean run of `aa8ed17`).
 The lane is nearly twice its estimate of 30,000: each lane holds 8,673 flops,
 all of them scan flops, and the FFTs' and the correction's arithmetic maps
 to many small ASAP7 cells (48,607 cells after synthesis); the clock tree,
@@ -106,7 +109,7 @@ estimate of 13,000; 2,400 of its cells are hold buffers of its 20 ps margin.
 Figures are those of release 1.2, from the runs named, at SS (0.63 V, 100 C)
 with 5% OCV and 30 ps setup uncertainty unless stated. Sign-off and own
 script figures come from the clean `make signoff THREADS=13` run of commit
-`2d3b822` (`runs/release_1_2.rst`), on the ECO's databases where both
+`aa8ed17` (`runs/release_1_2.rst`), on the ECO's databases where both
 releases have the figure. Figures on paths through the SRAMs rest on
 their typical-only view and are estimates. Release 1.1's figures are in
 `runs/release_1_1.rst` and the records it names.
@@ -120,79 +123,82 @@ their typical-only view and are estimates. Release 1.1's figures are in
 | mutants caught, all and control | 85%, 70% | lane 29 of 30 and 18 of 20, top 29 of 30 and 17 of 20 | `signoff run` (`doc/verification.rst`) |
 | equivalence, RTL match, crossings | pass | pass at both levels, against the patched RTL | `signoff run` |
 | ECO size, lane | goals set from the patch | 37 cells added, 24 removed, 0 moved, 62 nets rerouted | `signoff run` frozen and goals |
-| ECO, top | no cell added, removed or moved, no net rerouted; flavour swaps only | logic, placement and wiring of M1 to M9 as release 1.1; 4 cells swapped to SLVT of the same size (goal: at most 2 in that run, failed; at most 20 from `1032897`) | `signoff run` frozen and goals |
+| ECO, top | no cell added, removed or moved, no net rerouted; flavour swaps only | logic, placement and wiring of M1 to M9 as release 1.1; 2 cells swapped to SLVT of the same size (goal: at most 20) | `signoff run` frozen and goals |
 | lane cells (synthesis) | 60,000 (30,000 estimated) | 48,844 | `runs/lane_eco_1_2.rst` |
-| top cells (final, without lanes, SRAMs and taps) | 26,000 (13,000 estimated) | 11,547 | final DEF |
+| top cells (final, without lanes, SRAMs and taps) | 26,000 (13,000 estimated) | 11,487 | final DEF |
 | lane setup and hold, SS/FF | met | setup +3.11 ps, hold +8.8 ps (func, FF), +3.23 ps (shift, FF) | lane `signoff run` slack |
-| top setup and hold, SS/FF | met | setup +3.19 ps (on views with the lane's derate, from the table select into lane 0's coef_data[40]), hold +16.15 ps (FF); release 1.1's top of the same run: setup +4.37 ps, hold +16.15 ps | top `signoff run` slack |
-| flat timing, both modes, SS and FF | met | func SS setup +3.1 ps, hold +25.7 ps; func FF hold +8.0 ps; shift setup +540.5 ps and hold +29.9 ps at SS, hold +11.5 ps at FF | `scripts/flat_timing` |
+| top setup and hold, SS/FF | met | setup +2.02 ps (inside the top, into bfly_data[105]; every path into a lane has at least 3 ps on views with the lane's derate), hold +11.40 ps (FF); the same on release 1.1's top of the same run | top `signoff run` slack |
+| flat timing, both modes, SS and FF | met | func SS setup +2.0 ps, hold +27.0 ps; func FF hold +7.7 ps; shift setup +539.6 ps and hold +29.9 ps at SS, hold +11.4 ps at FF | `scripts/flat_timing` |
 | lane utilization | at most 58% (final) | 57.5% | `scripts/targets` |
 | channels between lanes | at most 12 um | 11.88 um | `scripts/targets` |
 | SLVT share | at most 32% | lane 16.3%, top 15.3% | `scripts/targets` |
-| core_clk insertion | at most 595 ps | 517.4 ps at SS, 334.1 ps at FF | `scripts/targets` |
-| core_clk skew | 100 ps, 80 ps in a lane | 67.2 ps chip, 33.6 ps in each lane (SS) | `scripts/targets` |
-| fclk insertion and skew | 200 ps; 25 ps | 96.4 to 170.4 ps; 12.9 to 17.2 ps over each band's 42 capture flops | `scripts/targets` |
-| per-lane capture | within 30 ps of the band median, window met | at most 28.8 ps (band 1 at SS); windows met at SS and FF, least slack 344.9 ps setup, 346.9 ps hold | `scripts/capture_report`, `runs/capture_report.rst` |
+| core_clk insertion | at most 595 ps | 515.2 ps at SS, 333.2 ps at FF | `scripts/targets` |
+| core_clk skew | 100 ps, 80 ps in a lane | 64.0 ps chip, 33.6 ps in each lane (SS) | `scripts/targets` |
+| fclk insertion and skew | 200 ps; 25 ps | 96.4 to 175.8 ps; 12.9 to 18.1 ps over each band's 42 capture flops | `scripts/targets` |
+| per-lane capture | within 30 ps of the band median, window met | at most 22.2 ps (band 2 at SS); windows met at SS and FF, least slack 359.8 ps setup, 346.9 ps hold | `scripts/capture_report`, `runs/capture_report.rst` |
 | scan shift through every chain | every chain | 10 of 10 on the final netlists | `scripts/scan_shift_check` |
 | no control output unknown after reset, acq_data 0 | none | none in 541 cycles | `scripts/reset_x_check --acq-data-zero` |
-| static IR drop | 1.0% lane, 1.5% top; 2.5% summed | lane 0.375% VDD, 0.342% VSS; top 1.343% VDD, 1.330% VSS; summed 1.72% and 1.67% | `signoff run` ir, `scripts/targets --only ir` |
+| static IR drop | 1.0% lane, 1.5% top; 2.5% summed | lane 0.375% VDD, 0.342% VSS; top 1.343% VDD, 1.288% VSS; summed 1.72% and 1.63% | `signoff run` ir, `scripts/targets --only ir` |
 | routing, DRC, LVS | clean | clean at both levels (DRC 258 rules, on the windows drawn) | `signoff run`, DRC windows of the ECO in `runs/release_1_2.rst` |
 | slew, capacitance, fanout | within the kit's limits | met at both levels, 13 of 13 items each | `signoff run` electrical |
 
 The same own scripts on release 1.1's databases in the same run:
 `scripts/targets` 47 passed, 0 missed; flat timing passes in all four (func
-SS setup +3.1 ps, hold +25.7 ps; func FF hold +8.0 ps; shift SS setup
-+540.5 ps, hold +29.9 ps; shift FF hold +11.8 ps); capture at most 28.8 ps
-from its band's median (band 1 at SS), windows met with at least 344.9 ps of
-setup and 347.0 ps of hold; core_clk insertion 517.4 ps at SS and 334.0 ps at
-FF, skew 67.2 ps on the chip and 33.6 ps in each lane at SS; top SLVT share
-15.2%; summed IR drop 1.72% VDD and 1.67% VSS; scan shift 10 of 10 chains;
-reset simulation with every control output known (`runs/release_1_2.rst`).
+SS setup +2.0 ps, hold +27.1 ps; func FF hold +7.7 ps; shift SS setup
++539.5 ps, hold +29.9 ps; shift FF hold +11.4 ps); capture at most 22.2 ps
+from its band's median (band 2 at SS), windows met with at least 359.8 ps of
+setup and 347.0 ps of hold; core_clk insertion 515.2 ps at SS and 333.2 ps at
+FF, skew 64.0 ps on the chip and 33.6 ps in each lane at SS; lane
+utilization 57.4%; top SLVT share 15.3%; summed IR drop 1.72% VDD and 1.63%
+VSS; scan shift 10 of 10 chains; reset simulation with every control output
+known (`runs/release_1_2.rst`).
 
 ## Open items and margins
 
-`signoff/pending` lists nothing. Open, in order:
+`signoff/pending` lists nothing. Open:
 
-- One clean `make signoff` on `1032897` or later that passes every step. The
-  run of `2d3b822` passed 18 of 19; its one miss was the top ECO's goal on
-  resized cells, whose bound `1032897` changed (`runs/release_1_2.rst`).
-- Why the top's flow gives another top on another machine of the kind, while
-  the lane's repeats byte for byte (weak points below).
+- The top's flow gives one of two tops: its clock-tree stage's
+  `optimize_mirroring` mirrors one of two chained clock buffers in one run and
+  the other in another (`runs/release_1_2.rst`, Reproducibility of the top).
+  A later release can fix the two buffers' orientation before that call, or
+  leave the call out at the top; either gives a new top to sign off.
 
 Weak points of release 1.2, each measured on its databases:
 
-- The top does not rebuild byte for byte from one machine of this kind to
-  another, while the lane does; on one machine it repeats through global
-  routing at least. Its margins therefore move with the machine: setup
-  +4.37 ps and hold +16.15 ps in the run of `2d3b822`, +2.02 ps and
-  +11.40 ps in that of `d75cde8`, against +19.2 ps and +14.8 ps at release
-  1.1 (the top moved into `build/` then). The setup given up since release
-  1.1 went to the fanout cap that mends the slew at FF
-  (`runs/top_slew_fix.rst`). Which step reads the machine is not known.
+- The top that `make signoff` builds is one of two, and its margins depend on
+  which: setup +2.02 ps and hold +11.40 ps on this release's (the runs of
+  `aa8ed17` and `d75cde8`), +4.37 ps and +16.15 ps on the other (the run of
+  `2d3b822`), against +19.2 ps and +14.8 ps at release 1.1 (the top moved
+  into `build/` then). The setup given up since release 1.1 went to the
+  fanout cap that mends the slew at FF (`runs/top_slew_fix.rst`). Both tops
+  pass sign-off under the present configurations, before and after the ECO
+  (the other top's ECO in the release runs on its databases,
+  `runs/release_1_2.rst`). The lane rebuilds byte for byte.
 - The top's setup, on the new lane views, which carry the lane's own derate,
-  ends at lane `coef_data` inputs; the ECO's top stage swaps cells to SLVT
-  until every such path has 3 ps (four swaps, +3.19 ps after them). Flat
-  timing of the same chip reads +3.1 ps on its worst path
-  (`runs/view_derates.rst` measures the views). The top's 20 ps of setup
-  into the lanes, kept by its repair stage for that derate, is what it took.
-- Band 1's capture spreads 28.8 ps at SS, against its 30 ps budget.
+  reaches lane `coef_data` inputs; the ECO's top stage swaps cells to SLVT
+  until every such path has 3 ps (two swaps), so the top's worst path is
+  again its own, +2.02 ps into `bfly_data[105]`. Flat timing of the same chip
+  reads +2.0 ps on its worst path (`runs/view_derates.rst` measures the
+  views). The top's 20 ps of setup into the lanes, kept by its repair stage
+  for that derate, is what it took.
 - The lane's setup has 3.1 ps to spare and its shift hold at FF 3.2 ps. The
   acq outputs now have 14.3 ps of setup against their 510 ps budget, where
   release 1.1 had 155.6 ps (`runs/lane_eco_1_2.rst`).
 - DRC runs on a drawn fifth of the windows. Seeds chosen for the ECO checked
   every window that holds its changes: the lane's 19 (seeds 1, 3, 7, 10, 18
-  and 29 and the default draw, in an earlier session, on a lane ECO with the
-  same database and change list), and the top's 103, three of them with the
-  swapped cells (the default draw and seeds 93, 44, 558, 697, 880, 578, 49
-  and 16 on the top of `2d3b822`'s run). The other windows of each die are
-  checked only where some draw took them (`runs/release_1_2.rst`).
+  and 29 and the default draw, in earlier runs on a lane ECO with the same
+  database and change list), and the top's 102, two of them with the swapped
+  cells (the default draw and seeds 44, 93, 59, 254, 955, 294, 406 and 30 on
+  the top of the clean run of `aa8ed17`). The other windows
+  of each die are checked only where some draw took them
+  (`runs/release_1_2.rst`).
 - Mutants: survivors at both levels, three of them new with the ECO, each
   with its reason in `doc/verification.rst`.
 - `flow/eco/abstract.tcl` stops when a view's figure without derates differs
   from its own measurement. `scripts/eco_abstract_fault` plants that fault (it
   hands the step a view that already carries the derates) and passes only if
   the step refuses it; `make signoff` runs it after the ECO. In the clean run
-  of `2d3b822` it passed (242 s): the step stopped on `adc_frame` rise hold
+  of `aa8ed17` it passed (236 s): the step stopped on `adc_frame` rise hold
   to `fclk` rise, 41.53 ps without derates against the view's 48.77 ps.
 
 ## Using it
