@@ -127,4 +127,3 @@ clean:
 
 -include flow/brc.mk
 -include flow/handoff.mk
--include flow/eco.mk

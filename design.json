@@ -107,6 +107,7 @@
    "+test=resets",
    "+test=stop",
    "+test=faults",
+   "+test=meets",
    "+test=skew",
    "+test=config",
    "+test=overflow",

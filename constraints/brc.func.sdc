@@ -64,6 +64,19 @@ set_false_path -hold -from $async_ports
 set_max_delay 941 -ignore_clock_latency -from $scan_inputs
 set_false_path -hold -from $scan_inputs
 
+# Timed flat, each lane's gray pointers and the words they qualify cross
+# between its fclk and core_clk through two-flop synchronizers, bounded to one
+# core_clk period as in the lane's own constraints. Through the lanes' views
+# these paths lie inside the lanes.
+if {[get_property [get_cells u_lane0] is_hierarchical]} {
+  foreach band {0 1 2 3} {
+    set_max_delay 941 -ignore_clock_latency -from [get_clocks fclk$band] -to [get_clocks core_clk]
+    set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fclk$band]
+    set_false_path -hold -from [get_clocks fclk$band] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fclk$band]
+  }
+}
+
 # The lanes AND their scan outputs with test_mode, so in this mode the chain
 # links into the lockup latches are held low at the lane pins.
 set_case_analysis 0 [get_pins {u_lane*/scan_out[*]}]

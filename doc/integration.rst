@@ -260,8 +260,10 @@ two-flop synchronizer on core_clk and enters every lane's fclk reset
 synchronizer as well, so both sides of every elastic buffer are reset together.
 core_clk must run for the release to take effect, and a band's write side
 leaves reset only with its fclk running. No packet is accepted while the
-reset is asserted. ``cmd_ready`` is high from the second core_clk cycle after
-``core_rst_n`` rises, and a word offered then is accepted.
+reset is asserted. ``cmd_ready`` is high from the second core_clk edge after
+``core_rst_n`` rises, so a word offered from the rise on is accepted at the
+third. Both are one edge later if the rise falls in the recovery window of the
+synchronizer.
 
 ``adcN_rst_n`` resets band N's link: the receiver and the write side of its
 elastic buffer through the lane's own fclk reset synchronizer, and, after

@@ -41,11 +41,11 @@ move together: in every cycle either all four ``acqN_valid`` are high or none is
 A block gives 56 cycles with ``acqN_valid`` high, in one run, and blocks are at
 least 64 cycles apart.
 
-``acqN_data`` is 0 in every core_clk cycle in which ``acqN_valid`` is low: during
-and after a core reset or a link reset of band N, between blocks, while ``run``
-is low and while band N is disabled. This holds from release 1.2 on. In release
-1.1 the value of ``acqN_data`` was left open while ``acqN_valid`` was low. Shift
-mode is not affected.
+``acqN_data`` is 0 in every core_clk cycle in which ``acqN_valid`` is low, such
+as during and after a core reset, between blocks, and after ``run`` falls once
+the blocks already started have been output. This holds from release 1.2 on. In
+release 1.1 the value of ``acqN_data`` was left open while ``acqN_valid`` was
+low. Shift mode is not affected.
 
 Configuration packets
 ---------------------
@@ -87,12 +87,18 @@ flip_active       4     band flips in use, from flip_pending when the swap appli
 table_active      1     which coefficient macro is active, toggled when a swap with bit 0 applies
 swap_pending      2     the select bits of the accepted swap, cleared when it applies
 run               1     written by control, applies at once
-sticky_error      4     set by a band's alignment error or loss of link, cleared by status clear
+sticky_error      4     set by the band's alignment error, framing error or down detection,
+                        cleared by status clear
 ================= ===== ==================================================================
 
 ``status[3:0]`` reads 1 for a band whose link is up: both sides of its elastic
 buffer are out of reset, it is enabled, and its framer is aligned to the markers.
 ``status[7:4]`` is ``sticky_error``.
+
+The link bit is low from the third core_clk edge after the band's
+``enable_active`` bit clears. After ``run`` falls, it is low from the 61st edge
+on at the latest (the 62nd after the control packet is accepted), because the
+framer completes a block that it is streaming into the FFT before it flushes.
 
 Requests that meet
 ------------------
@@ -100,12 +106,15 @@ Requests that meet
 ============================================ =======================================================
 case                                         outcome
 ============================================ =======================================================
-coef write header while a swap is pending    accepted, then cmd_ready is low until the swap
-                                             applies; the entries go to the new shadow table
-second swap while a swap is pending          accepted, then cmd_ready is low until the first
-                                             applies; the second is then pending
+coef write header while a swap is pending    accepted, and cmd_ready is low from the cycle after
+                                             it is accepted until the swap applies. The entries
+                                             go to the new shadow table
+second swap while a swap is pending          accepted, and cmd_ready is low from the cycle after
+                                             it is accepted until the first applies. The second
+                                             is then pending
 control or status packet, swap pending       taken at once; control changes only the shadow
                                              registers, run and the pending copies are kept
+ignored word while a swap is pending         accepted and ignored, and cmd_ready stays high
 swap against correction reads                applies between two blocks: in the first cycle with no
                                              read window in progress, or between the last read of
                                              one block and the first of the next. A block never
@@ -115,11 +124,16 @@ coef write into the table being read         cannot happen: writes go to the sha
 last coef entry, then swap                   the entry is written before the swap can apply
 bank write against its read                  never in one cycle: the read window of a bank starts
                                              64 cycles after its write window started
-status clear and a new error in one cycle    the error is kept
+status clear against a new error             a status clear accepted at a core_clk edge clears
+                                             the selected errors that status shows in the cycle
+                                             after that edge. An error that first shows at a
+                                             later edge is kept
 packets during core reset                    none accepted: cmd_ready is low
-first cycle after core reset                 cmd_ready is high from the second core_clk
-                                             cycle after core_rst_n rises, and a word
-                                             offered then is accepted
+first word after core reset                  cmd_ready is high from the second core_clk edge
+                                             after core_rst_n rises, so a word offered from the
+                                             rise on is accepted at the third. Both are one edge
+                                             later if the rise falls in the recovery window of
+                                             the reset synchronizer
 band joining at a block boundary             admitted at a block_start whose window holds its
                                              block_ready, else it drops that block and retries at
                                              its next marker
@@ -138,6 +152,11 @@ adcN_rst_n alone, in mid-traffic             band N's link, read side and framer
                                              after release
 fclkN stops                                  band N is declared down after 160 cycles without a
                                              word, with its sticky error; the others go on
+fclkN stops for less than the down limit     band N's block that the stop delays or cuts does
+                                             not take part; band N rejoins at a block of the
+                                             common marker; the others go on
+block_start together with a flush            the block is streamed whole, then the framer
+                                             flushes
 ============================================ =======================================================
 
 Lane ports
@@ -167,9 +186,9 @@ band_enable     in     1     enable_active of this band
 run             in     1     run
 block_start     in     1     stream the ready block into the FFT
 block_drop      in     1     consume the ready block without sending it
-block_ready     out    1     56 samples from a marker are buffered
+block_ready     out    1     56 samples from a marker and the sample after them are buffered
 link_up         out    1     status link bit of this band
-lane_error      out    1     one-cycle pulse on an alignment error or loss of link
+lane_error      out    1     one-cycle pulse on a framing error or down detection
 bin_we          out    1     a bin is presented
 bin_addr        out    6     its index
 bin_data        out    28    its value
@@ -201,7 +220,7 @@ Lane timing at its ports, in core_clk cycles:
   ``n`` is on ``acq_data`` in cycle ``c + 78 + n``;
 * ``block_ready`` is low from the second cycle after ``block_start`` or
   ``block_drop``, and can rise again 60 cycles after ``block_start`` when the
-  next 56 samples are buffered, so blocks can start 64 cycles apart.
+  next block's samples are buffered, so blocks can start 64 cycles apart.
 
 Both constants are in ``rtl/brc_pkg.sv``: ``LANE_WRITE_DELAY`` is 77
 (``FFT_LATENCY`` of 74 plus the ``block_start`` input register, the framer's

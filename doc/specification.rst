@@ -244,17 +244,26 @@ from marker ``k`` on. Its FFT input is ``x[n] = s[M_k - 8 + n]`` for
 A lane's framer consumes the sample stream from its elastic buffer and keeps the
 last 8 consumed samples in its overlap store. After a flush it discards samples
 until it sees a marker (``aligned``). It then raises ``block_ready`` when the 56
-samples that start at the next marker are in the elastic buffer, so the overlap
-store always holds the 8 samples before that marker. On ``block_start`` it
+samples that start at the next marker and the sample after them are in the
+elastic buffer, so the overlap store always holds the 8 samples before that
+marker. On ``block_start`` it
 streams the 8 stored samples and the 56 new ones into the FFT on 64 consecutive
 cycles. On ``block_drop`` it consumes the 56 samples without sending them. Either
-way it then expects the next marker exactly 56 samples later.
+way it then expects the next marker exactly 56 samples later. A ``block_start``
+that reaches the framer in the same cycle as a flush (``run`` falling, the band
+disabled, its down detection) is taken first. The block is streamed whole and
+the flush follows once its last sample is consumed.
 
-A marker at any other count, or no marker within 112 samples, sets the band's
-sticky error, clears ``aligned`` and restarts the search.
+A marker at any other count, or no marker within 112 samples, is a framing
+error. It sets the band's sticky error, clears ``aligned`` and restarts the
+search. A block that is being streamed into the FFT is still completed. A marker
+inside it sets the sticky error at once and the block is reported not intact,
+but ``aligned`` and the link bit fall only once its last sample is consumed. A
+block whose following sample is not a marker is also streamed and reported not
+intact, and its framing error is raised once its last sample is consumed.
 
 No new word for 160 core_clk cycles (two marker periods at 750 MS/s) declares
-the band down, with its sticky error, until words arrive again. Each rising
+an enabled band down, with its sticky error, until words arrive again. Each rising
 edge of fclkN writes one word, and the count restarts once the new write
 pointer has passed its two-flop synchronizer into core_clk. The pointer reaches
 the first stage within one core_clk period (the crossing's maximum delay of
@@ -278,6 +287,24 @@ A band that is declared down shows it in ``status`` (link bit low, sticky error
 set) from the 165th to the 167th core_clk edge after its last rising edge of
 fclkN, so no earlier than 164 and no later than 167 cycles after that edge.
 The lane's ``link_up`` falls and its ``lane_error`` pulses one edge earlier.
+The sticky error is set once, when the band is declared down, and a status clear
+removes it while the link bit stays low.
+
+A shorter stop of fclkN loses the band's samples of that time, because the
+other bands' markers go on. The word that holds the last samples before the stop
+waits in ``adc_rx`` for the next rising edge, so those samples reach the framer
+late. The framer takes 12 core_clk cycles without a new word for a stop. By the
+same count as above, rising edges of fclkN at most 10 cycles apart are never
+taken for one, and 15 or more apart always are. A block that holds a sample
+buffered before the stop, its 8 overlap samples included, is late for its
+marker. The framer consumes it as on ``block_drop`` and raises no
+``block_ready`` for it, so the band leaves the running set with its alignment
+error while the other bands go on. The band stays up, and once the samples lost
+in the stop break the marker count, it takes a framing error, aligns again and
+joins at a block of the common marker. A stop too short to be seen loses at most
+8 samples. The block that they cut then holds a marker inside it or is followed
+by a sample that is not a marker, so it is reported not intact, and its
+``block_ready`` is at most about 12 cycles late, inside the window.
 
 The framer flushes (empties the elastic buffer and restarts the search) when the
 band is enabled, when ``run`` rises, and when the band's link leaves reset.
@@ -291,16 +318,16 @@ Each fclk cycle delivers one word of two samples, the one captured on the
 rising edge first, each with its frame bit (42 bits). The buffer holds 64 words.
 
 The depth follows from the worst case of one band. A block is ready when 56
-samples from its marker are stored. The scheduler waits up to 16 cycles for the
-other bands, the synchronizer adds 3 cycles and the registered ready and start
-add 2, so about 21 cycles pass before the stream starts, in which
-``21 * 0.706 = 15`` more samples arrive at 750 MS/s (``0.706`` samples per core
-cycle, with 100 ppm of fclk drift negligible here). The peak is therefore about
-71 samples, or 36 words. A joining band that drops a block consumes it at two
+samples from its marker and the sample after them are stored. The scheduler
+waits up to 16 cycles for the other bands, the synchronizer adds 3 cycles and
+the registered ready and start add 2, so about 21 cycles pass before the stream
+starts, in which ``21 * 0.706 = 15`` more samples arrive at 750 MS/s (``0.706``
+samples per core cycle, with 100 ppm of fclk drift negligible here). The peak is
+therefore about 72 samples, or 36 words. A joining band that drops a block consumes it at two
 samples per cycle while the next one arrives at 0.706 per cycle, so the dropped
 block and the next block together stay under 112 samples (56 words). 64 words
 cover both, with the remaining 8 words as margin. A write into a full buffer is
-lost, which breaks the marker count and so shows as an alignment error.
+lost, which breaks the marker count and so shows as a framing error.
 
 Scheduling and admission
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,7 +342,8 @@ link is up.
   once every eligible band is ready or 16 cycles have passed since ``t0``, and
   at least 64 cycles have passed since the last ``block_start``.
 * The lanes started form the new running set. A running band that was not ready
-  gets the alignment error and leaves the running set.
+  leaves the running set. Only a band that is still eligible gets the alignment
+  error.
 * A band whose ``block_ready`` is high while no window is open, and for which no
   window opens within 16 cycles, gets ``block_drop``. It tries again at its next
   marker.
@@ -323,6 +351,11 @@ link is up.
 So a band that joins is admitted at the first block whose ready falls in the
 window of the running bands, and a late band waits the full window before the
 others go ahead. Blocks of all admitted bands therefore start at the same marker.
+This relies on the spare time of 750 MS/s input, at which a block advance takes
+about 79 core_clk cycles and the 15 beyond the 64 of a block make up the wait.
+With faster fclk, up to the capacity, the set of running bands must not change.
+No band may then be enabled or disabled, have its link reset, lose its fclk or
+take a framing error.
 
 Block buffers
 ~~~~~~~~~~~~~
@@ -384,15 +417,17 @@ the interface specification (``doc/interface.rst``). In outline:
 Clocks, resets and modes
 ------------------------
 
-=========== ======================= ========== ===========================================
-clock       source                  period     reaches
-=========== ======================= ========== ===========================================
-core_clk    north pin, chip PLL     0.941 ns   top registers and SRAMs, each lane's core side
-fclk0..3    south pin of each band  2.666 ns   that band's adc_rx and buffer write side, both edges
-scan_clk    north pin               10 ns      every scan flop in mode shift
-=========== ======================= ========== ===========================================
+=========== ======================= ================= ===========================================
+clock       source                  period            reaches
+=========== ======================= ================= ===========================================
+core_clk    north pin, chip PLL     0.941 ns          top registers and SRAMs, each lane's core side
+fclk0..3    south pin of each band  2.666 ns ±300 ppm that band's adc_rx and buffer write side, both edges
+scan_clk    north pin               10 ns             every scan flop in mode shift
+=========== ======================= ================= ===========================================
 
-The fclk clocks are asynchronous to core_clk and to each other. Modes are
+The rules of the block flow assume fclk within this tolerance, and `Scheduling
+and admission`_ gives the limit for faster fclk up to the capacity. The fclk
+clocks are asynchronous to core_clk and to each other. Modes are
 ``func`` (test_mode = 0, scan_en = 0) and ``shift`` (test_mode = 1,
 scan_en = 1). Each level muxes scan_clk onto each of its clock roots when
 test_mode is 1 (top: core_clk; lane: core_clk and fclk).
@@ -544,15 +579,18 @@ Accuracy
 --------
 
 The end-to-end error is measured on the reference model with ideal
-coefficients (``H_d = 16384``, ``H_i = 0``) and no flips. A complex tone of
-amplitude 511 is placed in one band, and the other bands carry zeros. Band
-``q``'s ADC stream is the wideband tone shifted down by ``q * 750 MHz`` and
+coefficients (``H_d = 16384``, ``H_i = 0``) and no flips, over 12 consecutive
+blocks. A complex tone is placed in one band, and the other bands carry zeros.
+Band ``q``'s ADC stream is the wideband tone shifted down by ``q * 750 MHz`` and
 sampled at 750 MS/s, so a tone at bin ``m`` of band ``q`` is the output tone at
-bin ``64q + m`` of 256 at 3 GS/s. The error of each lane over 12 consecutive
-blocks is taken against the ideal wideband tone and given as SNR in dB. All
-four bands give the same figures within 0.2 dB, so one row stands for every
-band. The last column repeats the measurement with floating-point arithmetic
-after the ADC quantization.
+bin ``64q + m`` of 256 at 3 GS/s. The stream is
+``511 exp(j (2 pi m n / 64 + 0.3))``, with ``n`` counted from the first sample
+of the first block, whose marker is at ``n = 8``, and its I and Q are rounded
+half up and clipped to 10 bits. The error of each lane is taken against the
+ideal wideband tone and given as SNR in dB. All four bands give the same
+figures within 0.2 dB, so one row stands for every band. The last column
+repeats the measurement with floating-point arithmetic after the ADC
+quantization.
 
 ========================== ====== ====== ====== ====== ====== ========== ========
 tone position              ``m``  lane 0 lane 1 lane 2 lane 3 all lanes  floating
@@ -577,10 +615,10 @@ accurate. The coefficient tables can taper the edge bins where band-edge
 signals matter.
 
 The image term is shown with a tone at bin 12 of band 0 whose mirror image
-leaks into band 1. Band 1's stream carries ``0.1 exp(0.7j)`` times the
-conjugate of band 0's stream (an image at -20 dB), and the coefficients of
-bands 0 and 1 are ``H_d = 1 / (1 - |e|^2)`` and ``H_i = -e / (1 - |e|^2)`` with
-``e`` the leak factor, rounded to Q2.14.
+leaks into band 1. Band 1's stream is ``0.1 exp(0.7j)`` times the conjugate of
+band 0's unrounded tone (an image at -20 dB), rounded and clipped the same way.
+The coefficients of bands 0 and 1 are ``H_d = 1 / (1 - |e|^2)`` and
+``H_i = -e / (1 - |e|^2)`` with ``e`` the leak factor, rounded to Q2.14.
 
 ========================= ====== ====== ====== ====== =========
 case                      lane 0 lane 1 lane 2 lane 3 all lanes

@@ -2,18 +2,9 @@
 # they stand. make final, abstract and brc-final build those databases.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
-# the current release, 1.2, is the ECO's databases; RELEASE=1.1 hands off those
-# of release 1.1
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.1)
 HANDOFF_LANE_VIEWS ?= build/brc_lane
 HANDOFF_TOP ?= build/brc
 HANDOFF_LEF_STAMP ?= $(HANDOFF_TOP)/top_floorplan.stamp
-else
-HANDOFF_LANE_VIEWS ?= build/brc_lane_eco
-HANDOFF_TOP ?= build/brc_eco
-HANDOFF_LEF_STAMP ?= $(HANDOFF_TOP)/top_final.stamp
-endif
 HANDOFF_LANE ?= $(HANDOFF_LANE_VIEWS)
 HANDOFF_CORNERS := SS TT FF
 STA ?= sta

@@ -19,6 +19,7 @@ POINTS = model.POINTS
 ALL = 0b1111
 CORE_NS = 0.941
 FCLK_NS = 2.666
+SWEEP = list(range(5, 17)) * 2
 
 # script operations, as decoded by tb/brc_tb.sv
 END = 0x00
@@ -38,6 +39,7 @@ CORE_RESET = 0x30
 ADC_RESET = 0x31
 FCLK = 0x32
 GAP = 0x33
+SKIP = 0x34
 STATUS = 0x40
 READY = 0x41
 WATCH = 0x42
@@ -552,8 +554,12 @@ def stop():
 
 
 def faults():
-    """Stopped fclk on every band, a marker at a wrong count and a missing marker."""
+    """Stopped fclk on every band, a marker at a wrong count, missing markers, and
+    short fclk stops that delay one band's block or cut two samples out of it."""
     run = Run("faults", seed=16)
+    # markers on rising edges' neighbours as below: every marker index is odd,
+    # so that an odd index is taken on a falling edge of fclk
+    run.first_marker |= 1
     run.tables = [coef_table(run.rng)]
     version = run.new_version(0, 0b0101)
 
@@ -614,11 +620,13 @@ def faults():
     run.op(WAIT_CYCLES, 8)
     run.status(0x0F)
 
-    # markers k to k + 2 missing on band 3, so its search runs out as well
+    # markers k to k + 2 missing on band 3, so its search runs out as well;
+    # block k - 1 is followed by no marker, so band 3 reads as zero in it
     k = rejoin + 6
     run.missing_markers += [(3, run.marker(k + i)) for i in range(3)]
     rejoin = k + 5
-    run.allow(k - 3, k - 1, version, [ALL])
+    run.allow(k - 3, k - 2, version, [ALL])
+    run.allow(k - 1, k - 1, version, [0b0111])
     run.allow(k, rejoin + 2, version, [0b0111, ALL])
     run.allow(rejoin + 3, rejoin + 8, version, [ALL])
     run.wait_index(run.marker(rejoin + 4))
@@ -626,7 +634,114 @@ def faults():
     run.command(status_clear(0x8))
     run.op(WAIT_CYCLES, 8)
     run.watch(0x0F)
-    run.finish(run.marker(rejoin + 8), 40)
+
+    # band 1's fclk stays low after the falling edge that takes M + 58 and
+    # rises again on its grid 104 edges after the rising edge that took M + 57
+    # (147 core cycles, 102 samples lost). The word of M + 55 and M + 56 waits
+    # in the receiver until then, so band 1's block k is late for its marker:
+    # band 1 reads as zero until it is aligned again on a block of the common
+    # marker, and bands 0, 2 and 3 go on with no error and no lost block.
+    k = rejoin + 9
+    marker = run.marker(k)
+    run.wait_index(marker + 20, band=1)
+    run.op(SKIP, marker + 59, 1, 102)
+    run.watch(0x0D, 0xDD)
+    run.allow(k, k + 3, version, [0b1101])
+    run.allow(k + 4, k + 6, version, [0b1101, ALL])
+    run.allow(k + 7, k + 9, version, [ALL])
+    run.wait_index(run.marker(k + 8))
+    run.status(0x2F)
+    run.command(status_clear(0x2))
+    run.op(WAIT_CYCLES, 8)
+    run.watch(0x0F)
+
+    # band 3's fclk misses one period, so M + 55 and M + 56 are lost: the last
+    # sample of block k and the next marker. Its 64 samples are not
+    # consecutive, so band 3 reads as zero in block k; the others go on.
+    k += 10
+    marker = run.marker(k)
+    run.wait_index(marker + 20, band=3)
+    run.op(SKIP, marker + 55, 3, 2)
+    run.watch(0x07, 0x77)
+    run.allow(k, k, version, [0b0111])
+    run.allow(k + 1, k + 3, version, [0b0111, ALL])
+    run.allow(k + 4, k + 9, version, [ALL])
+    run.wait_index(run.marker(k + 5))
+    run.status(0x8F)
+    run.command(status_clear(0x8))
+    run.op(WAIT_CYCLES, 8)
+    run.watch(0x0F)
+    run.finish(run.marker(k + 10), 60)
+    return run
+
+
+def meets():
+    """A block start that meets a flush in the framer: run falls, or a band leaves
+    by a swap, in the cycle in which the scheduler decides the start.
+
+    Each round offers the packet a given number of cycles after the last sample
+    of the raced block reaches band 0's pins; the rounds step that number over
+    the cycles around the decision, so that one round in each sweep meets it.
+    """
+    run = Run("meets", seed=22, gaps=0)
+    run.tables = [coef_table(run.rng)]
+    flip = 0b0100
+    version = run.new_version(0, flip)
+
+    def halt(pause, last):
+        """Run low until the pipeline is empty, then high again at a midpoint."""
+        run.op(WAIT_CYCLES, 450)
+        run.op(LAST, last)
+        run.op(QUIET, 1)
+        rise = run.midpoint_after(run.last_index + run.samples(450 + pause))
+        run.wait_index(rise, late=12)
+        run.op(QUIET, 0)
+        run.op(CONTIGUOUS, 2)
+        run.command(control(ALL, flip, 1))
+        return run.first_block(rise)
+
+    run.start()
+    go = run.bring_up(run.tables[0], flip)
+    run.op(CONTIGUOUS, 1)
+    first = run.first_block(go)
+
+    # 1: run falls in the cycle of the decision to start block `last`, which is
+    # then output whole and correct, or not started
+    for wait in SWEEP:
+        last = first + 2
+        run.op(NEXT, first + 1)
+        run.allow(first, last, version, [ALL])
+        run.wait_index(run.marker(last) + ADVANCE - 1, late=2)
+        run.op(WAIT_CYCLES, wait)
+        run.command(control(ALL, flip, 0))
+        first = halt(300, last - 1)
+
+    # 2: band 1 leaves by a swap accepted in the cycle of the decision to start
+    # the first block after run rose; that block takes part whole with band 1
+    # or without it
+    for wait in SWEEP:
+        staying = run.new_version(0, flip)
+        leaving = run.new_version(0, flip, 0b1101)
+        run.op(VERSION, staying)
+        run.command(control(0b1101, flip, 1))
+        run.op(NEXT, first)
+        run.allow(first, first, staying, [ALL])
+        run.allow(first, first + 2, leaving, [0b1101])
+        run.wait_index(run.marker(first) + ADVANCE - 1, late=2)
+        run.op(WAIT_CYCLES, wait)
+        run.command(swap(0, 1))
+        run.wait_index(run.marker(first + 2) + 20)
+        # band 1 back while run is low
+        run.command(control(ALL, flip, 0), swap(0, 1))
+        first = halt(300, first + 1)
+
+    version = run.new_version(0, flip)
+    run.op(VERSION, version)
+    run.op(NEXT, first + 1)
+    run.allow(first, first + 4, version, [ALL])
+    run.wait_index(run.marker(first + 2))
+    run.watch(0x0F)
+    run.finish(run.marker(first + 4), 20)
     return run
 
 
@@ -943,7 +1058,7 @@ def timeout():
     return run
 
 
-RUNS = {run.__name__: run for run in (workload, capacity, join, resets, stop, faults, skew, config,
+RUNS = {run.__name__: run for run in (workload, capacity, join, resets, stop, faults, meets, skew, config,
                                       overflow, sweep, timeout)}
 
 

@@ -49,6 +49,7 @@ module block_framer
   logic [5:0]  block_count;
   logic [6:0]  search_count;
   logic [7:0]  idle_count;
+  logic [7:0]  stale;
   logic        flush_pending;
   logic        stream_broken;
 
@@ -63,6 +64,9 @@ module block_framer
   logic        found_error;
   logic        stream_error;
   logic        timeout_hit;
+  logic        gap_hit;
+  logic        start_take;
+  logic        tail_error;
   logic [5:0]  block_count_next;
   logic [6:0]  search_count_next;
   logic [2:0]  remaining;
@@ -70,7 +74,12 @@ module block_framer
 
   assign available   = 8'(queue_count) + {read_count, 1'b0};
   assign timeout_hit = enable && !timed_out && !word_arrived && idle_count == 8'(LINK_TIMEOUT - 1);
-  assign flush       = (flush_request || flush_pending || timed_out || timeout_hit) && state != STREAM;
+  assign gap_hit     = enable && !timed_out && !word_arrived && idle_count == 8'(LINK_GAP - 1);
+
+  // a started block is streamed whole: a start in READY wins over a flush of
+  // the same cycle, which waits in flush_pending until the stream ends
+  assign start_take  = state == READY && block_start && feed_free;
+  assign flush       = (flush_request || flush_pending || timed_out || timeout_hit) && state != STREAM && !start_take;
 
   assign recirculate = feed_active && feed_count >= 6'(ADVANCE);
   assign feed_free   = !feed_active || feed_count == 6'(POINTS - 1);
@@ -81,6 +90,7 @@ module block_framer
     consume           = 2'd0;
     found_error       = 1'b0;
     stream_error      = 1'b0;
+    tail_error        = 1'b0;
     block_count_next  = block_count;
     search_count_next = search_count;
     room              = int'(block_count) <= ADVANCE - 2 ? 2'd2 : 2'd1;
@@ -134,14 +144,19 @@ module block_framer
           end
         end
 
+        // a block is ready once its 56 samples and the next marker's sample are
+        // buffered; one that holds a sample from before a gap in the words is
+        // late for its marker and is consumed as a drop
         WAIT: begin
           if (queue_count != 3'd0) begin
             if (!queue[0][20]) begin
               found_error = 1'b1;
               state_next = SEARCH;
               search_count_next = '0;
-            end else if (available >= 8'(ADVANCE)) begin
+            end else if (available >= 8'(ADVANCE + 1) && stale == 8'd0) begin
               state_next = READY;
+            end else if (available >= 8'(ADVANCE + 1)) begin
+              state_next = DROP;
             end
           end
         end
@@ -157,6 +172,7 @@ module block_framer
         STREAM: begin
           consume = 2'd1;
           stream_error = feed_count != 6'd0 && queue[0][20];
+          tail_error = feed_count == 6'(ADVANCE - 1) && !(queue_count >= 3'd2 && queue[1][20]);
           if (feed_count == 6'(ADVANCE - 1) && (stream_broken || stream_error)) begin
             state_next = SEARCH;
           end else if (feed_count == 6'(ADVANCE - 1)) begin
@@ -234,12 +250,26 @@ module block_framer
       block_count  <= block_count_next;
       search_count <= search_count_next;
       if (state != STREAM) begin
-        flush_pending <= 1'b0;
+        flush_pending <= start_take && (flush_request || timed_out || timeout_hit);
         stream_broken <= 1'b0;
       end else begin
         flush_pending <= flush_pending || flush_request || timed_out || timeout_hit;
         stream_broken <= stream_broken || stream_error;
       end
+    end
+  end
+
+  // samples held when a gap in the words is found, counted from the oldest
+  // sample of the overlap store; a flush leaves only the store's
+  always_ff @(posedge clk) begin
+    if (!read_rst_n) begin
+      stale <= '0;
+    end else if (flush) begin
+      stale <= gap_hit || stale > 8'(OVERLAP) ? 8'(OVERLAP) : stale;
+    end else if (gap_hit) begin
+      stale <= 8'(OVERLAP) + available - 8'(consume);
+    end else begin
+      stale <= stale > 8'(consume) ? stale - 8'(consume) : 8'd0;
     end
   end
 
@@ -288,7 +318,7 @@ module block_framer
       if (!read_rst_n) begin
         feed_zero    <= 1'b1;
         block_intact <= 1'b0;
-      end else if (stream_error) begin
+      end else if (stream_error || tail_error) begin
         block_intact <= 1'b0;
       end
     end

@@ -24,5 +24,6 @@ package brc_pkg;
   localparam int ALIGN_WINDOW = 16;
   localparam int BLOCK_SPACING = 64;
   localparam int LINK_TIMEOUT = 160;
+  localparam int LINK_GAP = 12;
 
 endpackage

@@ -4,7 +4,7 @@ module brc_tb;
   localparam int BLOCK_CYCLES = 56;
   localparam int BLOCK_SAMPLES = 224;
   localparam int CANDIDATE_WORDS = BLOCK_SAMPLES + 1;
-  localparam int ADC_DEPTH = 16384;
+  localparam int ADC_DEPTH = 65536;
   localparam int SCRIPT_DEPTH = 16384;
   localparam int EXPECT_DEPTH = 262144;
   localparam int ERROR_LIMIT = 10;
@@ -34,6 +34,7 @@ module brc_tb;
   localparam logic [7:0] OP_ADC_RESET = 8'h31;
   localparam logic [7:0] OP_FCLK = 8'h32;
   localparam logic [7:0] OP_GAP = 8'h33;
+  localparam logic [7:0] OP_SKIP = 8'h34;
   localparam logic [7:0] OP_STATUS = 8'h40;
   localparam logic [7:0] OP_READY = 8'h41;
   localparam logic [7:0] OP_WATCH = 8'h42;
@@ -158,6 +159,9 @@ module brc_tb;
   real drift_ppm [BANDS] = '{default: 0.0};
   longint index_offset [BANDS] = '{default: 0};
   bit [BANDS-1:0] fclk_running = '1;
+  // edges left out of fclk, by the stream index that they would capture
+  longint skip_from [BANDS] = '{default: -1};
+  longint skip_count [BANDS] = '{default: 0};
   longint sample_index [BANDS] = '{default: -1};
   bit adc_late = 1'b0;
 
@@ -218,7 +222,7 @@ module brc_tb;
       sample_index[band] = index;
 
       #(edge_time - $realtime);
-      if (fclk_running[band]) begin
+      if (fclk_running[band] && !(index >= skip_from[band] && index < skip_from[band] + skip_count[band])) begin
         fclk_edge[band] = edge_number;
         fclk[band] = (edge_number % 2 == 0);
       end
@@ -528,6 +532,16 @@ module brc_tb;
         fail("acq_valid high during core reset");
       end
 
+      // acq_data is 0, never unknown, in every cycle without a sample
+      for (int lane = 0; lane < BANDS; lane++) begin
+        if ($isunknown(acq_valid[lane])) begin
+          fail($sformatf("acq%0d_valid unknown at cycle %0d", lane, cycle));
+        end else if (!acq_valid[lane] && acq_data[lane] !== '0) begin
+          fail($sformatf("acq%0d_data %h at cycle %0d with acq%0d_valid low, expected 0",
+                         lane, acq_data[lane], cycle, lane));
+        end
+      end
+
       // once the last block has left, the gated back end holds acq_data
       if ({acq_data[3], acq_data[2], acq_data[1], acq_data[0]} != previous_data) begin
         data_change_cycle = cycle;
@@ -690,6 +704,10 @@ module brc_tb;
           @(negedge core_clk);
         end
         OP_FCLK: fclk_running[field_a] = value[0];
+        OP_SKIP: begin
+          skip_from[field_a] = longint'(value);
+          skip_count[field_a] = longint'(field_b);
+        end
         OP_GAP: begin
           if (!status[field_a] || status[4 + field_a]) begin
             fail($sformatf("gap in fclk of band %0d while its status is not up without error", field_a));

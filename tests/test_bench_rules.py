@@ -9,8 +9,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "link_timeout"
-ECO_RTL = ROOT / "eco" / "acq_data_zero.rtl.patch"
-ECO_TB = ROOT / "eco" / "acq_data_zero.tb.patch"
+HELD_SAMPLE = ROOT / "tests" / "cases" / "acq_data" / "held_sample.patch"
 CELL_FILES = (
     "asap7sc7p5t_SEQ_RVT_TT_220101.v",
     "asap7sc7p5t_AO_RVT_TT_201020.v",
@@ -23,7 +22,7 @@ ZERO_MISS = re.compile(r"acq(\d)_data [0-9a-fx]+ at cycle \d+ with acq\1_valid l
 
 
 def tree(work, patches=()):
-    """A copy of rtl/ and tb/ with patches applied, as make eco-sources does."""
+    """A copy of rtl/ and tb/ with patches applied."""
     shutil.copytree(ROOT / "rtl", work / "rtl")
     shutil.copytree(ROOT / "tb", work / "tb")
     for patch in patches:
@@ -89,18 +88,19 @@ def test_timeout_outside_window_fails(limit, message):
     assert "BENCH FAIL" in output and "BENCH PASS" not in output
 
 
-# release 1.2's bench on release 1.1's RTL, which holds the last sample on acqN_data
-def test_acq_data_zero_fails_on_release_rtl():
-    work = ROOT / "build" / "bench_rules" / "eco_bench_release_rtl"
+# acqN_data is 0 while acqN_valid is low, and the bench finds a lane that holds its last sample
+def test_acq_data_zero_fails_on_held_sample():
+    assert HELD_SAMPLE.read_text().startswith("deliberate test fault")
+    work = ROOT / "build" / "bench_rules" / "held_sample"
     shutil.rmtree(work, ignore_errors=True)
-    output = run(build(tree(work, [ECO_TB])), "stop")
+    output = run(build(tree(work, [HELD_SAMPLE])), "stop")
     assert set(ZERO_MISS.findall(output)) == {"0", "1", "2", "3"}, output[-3000:]
     assert "BENCH FAIL" in output and "BENCH PASS" not in output
 
 
-def test_acq_data_zero_passes_on_eco_rtl():
-    work = ROOT / "build" / "bench_rules" / "eco"
+def test_acq_data_zero_passes():
+    work = ROOT / "build" / "bench_rules" / "acq_data"
     shutil.rmtree(work, ignore_errors=True)
-    output = run(build(tree(work, [ECO_RTL, ECO_TB])), "stop")
+    output = run(build(tree(work)), "stop")
     assert not ZERO_MISS.search(output), output[-3000:]
     assert "BENCH PASS" in output and "BENCH FAIL" not in output, output[-3000:]

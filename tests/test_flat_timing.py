@@ -44,6 +44,20 @@ def test_clean_case_passes(tmp_path):
     assert (tmp_path / "out" / "report.txt").is_file()
 
 
+def test_constraints_without_the_crossing_bound_fail(tmp_path):
+    # the bound sits in the top's functional constraints, which the flat runs read as they are
+    constraints = tmp_path / "constraints"
+    constraints.mkdir()
+    text = (CASES / "brc.func.sdc").read_text()
+    unbounded = text[:text.index("# the lanes' crossings")]
+    assert unbounded != text
+    (constraints / "brc.func.sdc").write_text(unbounded)
+    (constraints / "brc.shift.sdc").write_text((CASES / "brc.shift.sdc").read_text())
+    result = run_flat(tmp_path, constraints=constraints)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert result_rows(result.stdout)[("func", "SS")] == "FAIL"
+
+
 def test_long_path_fails_setup(tmp_path):
     result = run_flat(tmp_path, lane="brc_lane_slow")
     assert result.returncode == 1, result.stdout + result.stderr

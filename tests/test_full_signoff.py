@@ -14,9 +14,7 @@ done
 exit 0
 """
 ALL = ["build_brc_lane", "build_brc", "signoff_brc", "scan_shift", "reset_x", "flat_timing",
-       "signoff_brc_lane", "eco_brc_lane", "eco_abstract_fault", "signoff_brc_lane_eco", "reset_x_eco",
-       "targets", "capture", "eco_brc", "signoff_brc_eco", "scan_shift_eco", "flat_timing_eco",
-       "targets_eco", "capture_eco"]
+       "signoff_brc_lane", "targets", "capture"]
 
 
 def run(tmp_path, fail=""):
@@ -28,7 +26,7 @@ def run(tmp_path, fail=""):
     for name in ("make", "signoff"):
         (stubs / name).write_text(STUB)
         (stubs / name).chmod(0o755)
-    for name in ("scan_shift_check", "reset_x_check", "flat_timing", "targets", "capture_report", "eco_abstract_fault"):
+    for name in ("scan_shift_check", "reset_x_check", "flat_timing", "targets", "capture_report"):
         (tree / "scripts" / name).write_text(STUB)
         (tree / "scripts" / name).chmod(0o755)
     calls = tmp_path / "calls"
@@ -50,8 +48,9 @@ def test_every_step_runs_once_and_passes(tmp_path):
     result, calls = run(tmp_path)
     assert result.returncode == 0, result.stdout + result.stderr
     assert verdicts(result) == {name: "ok" for name in ALL}
-    assert "19 passed, 0 failed" in result.stdout
-    assert len(calls) == 19
+    assert "9 passed, 0 failed" in result.stdout
+    assert len(calls) == 9
+    assert "reset_x_check --acq-data-zero" in calls
 
 
 def test_a_failed_check_is_a_miss_and_its_track_goes_on(tmp_path):
@@ -61,20 +60,18 @@ def test_a_failed_check_is_a_miss_and_its_track_goes_on(tmp_path):
     assert found["signoff_brc"] == "FAILED"
     assert all(found[name] == "ok" for name in ALL if name != "signoff_brc")
     assert "missed: FAILED signoff_brc" in result.stdout
-    assert "18 passed, 1 failed" in result.stdout
+    assert "8 passed, 1 failed" in result.stdout
 
 
 def test_a_failed_top_build_stops_what_needs_the_top(tmp_path):
     result, calls = run(tmp_path, fail="brc-final")
     assert result.returncode == 1
     found = verdicts(result)
-    needs_top = ["signoff_brc", "scan_shift", "reset_x", "flat_timing", "targets", "capture", "eco_brc",
-                 "signoff_brc_eco", "scan_shift_eco", "flat_timing_eco", "targets_eco", "capture_eco"]
+    needs_top = ["signoff_brc", "scan_shift", "reset_x", "flat_timing", "targets", "capture"]
     assert found["build_brc"] == "FAILED"
     assert all(found[name] == "NOT RUN" for name in needs_top)
-    assert all(found[name] == "ok" for name in ["build_brc_lane", "signoff_brc_lane", "eco_brc_lane",
-                                                 "eco_abstract_fault", "signoff_brc_lane_eco", "reset_x_eco"])
-    assert not any("eco-top" in call for call in calls)
+    assert all(found[name] == "ok" for name in ["build_brc_lane", "signoff_brc_lane"])
+    assert not any("targets" in call for call in calls)
 
 
 def test_a_failed_lane_build_runs_nothing_else(tmp_path):
@@ -84,4 +81,4 @@ def test_a_failed_lane_build_runs_nothing_else(tmp_path):
     assert found["build_brc_lane"] == "FAILED"
     assert all(found[name] == "NOT RUN" for name in ALL[1:])
     assert len(calls) == 1
-    assert "0 passed, 19 failed" in result.stdout
+    assert "0 passed, 9 failed" in result.stdout

@@ -40,8 +40,15 @@ def test_missing_reset_fails(output):
 
 
 # release 1.1 leaves acqN_data unknown after reset; the patch of release 1.2 zeroes it
-def test_acq_data_zero_fails_on_release_rtl():
-    result = run_check(ROOT, WORK / "acq_data_release", extra=["--acq-data-zero"])
+def test_acq_data_zero_fails_on_held_sample():
+    copy = WORK / "acq_data_held"
+    shutil.rmtree(copy, ignore_errors=True)
+    shutil.copytree(ROOT / "rtl", copy / "rtl")
+    patch = ROOT / "tests" / "cases" / "acq_data" / "held_sample.patch"
+    assert patch.read_text().startswith("deliberate test fault")
+    subprocess.run(["patch", "-p1", "-s", "-d", str(copy), "-i", str(patch)], check=True)
+
+    result = run_check(copy, copy / "out", extra=["--acq-data-zero"])
     assert result.returncode == 1, result.stdout + result.stderr
     for band in range(4):
         assert f"FAIL acq{band}_data = " in result.stdout
@@ -49,14 +56,8 @@ def test_acq_data_zero_fails_on_release_rtl():
     assert "RESET-X FAIL" in result.stdout
 
 
-def test_acq_data_zero_passes_on_eco_rtl():
-    copy = WORK / "acq_data_eco"
-    shutil.rmtree(copy, ignore_errors=True)
-    shutil.copytree(ROOT / "rtl", copy / "rtl")
-    subprocess.run(["patch", "-p1", "-s", "-d", str(copy), "-i", str(ROOT / "eco" / "acq_data_zero.rtl.patch")],
-                   check=True)
-
-    result = run_check(copy, copy / "out", extra=["--acq-data-zero"])
+def test_acq_data_zero_passes():
+    result = run_check(ROOT, WORK / "acq_data", extra=["--acq-data-zero"])
     assert result.returncode == 0, result.stdout + result.stderr
     assert "RESET-X PASS: control outputs and acqN_data known" in result.stdout
 

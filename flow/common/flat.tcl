@@ -38,20 +38,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# The top's constraints see each lane through its view only, so the lanes'
-# crossings between fclk and core_clk are bounded here as in the lane's own
-# constraints: one core_clk period with the clock latency ignored, and no hold.
-set core_clock [get_clocks -quiet core_clk]
-if {$core_clock ne ""} {
-  set period [get_property $core_clock period]
-  foreach adc_clock [get_clocks -quiet fclk*] {
-    set_max_delay $period -ignore_clock_latency -from $adc_clock -to $core_clock
-    set_max_delay $period -ignore_clock_latency -from $core_clock -to $adc_clock
-    set_false_path -hold -from $adc_clock -to $core_clock
-    set_false_path -hold -from $core_clock -to $adc_clock
-  }
-}
-
 proc emit {args} {
   sta::report_line "flat: [join $args]"
 }

@@ -27,3 +27,13 @@ set_input_delay -clock core_clk -max 100 [get_ports {din[*]}]
 set_input_delay -clock core_clk -min 200 [get_ports {din[*]}]
 set_output_delay -clock core_clk -max 100 [get_ports {dout[*]}]
 set_output_delay -clock core_clk -min 0 [get_ports {dout[*]}]
+
+# the lanes' crossings between fclk and core_clk, bounded when timed flat
+if {[get_property [get_cells u_lane0] is_hierarchical]} {
+  foreach band {0 1 2 3} {
+    set_max_delay 400 -ignore_clock_latency -from [get_clocks fclk$band] -to [get_clocks core_clk]
+    set_max_delay 400 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fclk$band]
+    set_false_path -hold -from [get_clocks fclk$band] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fclk$band]
+  }
+}
