@@ -6,10 +6,8 @@ oscilloscope ASIC once for each input channel. It contains its four band
 lanes, each a placed copy of the hardened ``brc_lane``, and its 18 SRAMs. The
 chip supplies core_clk from its PLL, the forwarded ADC links of the channel's
 four bands on the south edge, and the command stream, the acquisition outputs
-and the test ports on the north edge. The fourth pass is signed off: both
-levels give SIGNOFF PASS and the own checks pass (``runs/lane_fourth_pass.rst``,
-``runs/top_fourth_pass.rst``). Each figure below names the run that gave it
-(``runs/signoff_first_pass.rst`` unless stated).
+and the test ports on the north edge. Each measured figure below names the
+run that gave it (``runs/signoff_first_pass.rst`` unless stated).
 
 Floorplan
 ---------
@@ -447,13 +445,15 @@ Lane abstract
 
 The top is built on the lane's abstract: ``brc_lane.lef`` for placement and
 routing, and one Liberty view for each corner (``brc_lane_SS.lib``,
-``brc_lane_TT.lib`` and ``brc_lane_FF.lib``) for synthesis and timing. Integration needs the
-same files to read the top's netlist and layout, in which ``brc_lane`` is a
-macro. The Liberty views describe the lane at its pins in functional mode: the
-arcs at its inputs and outputs, with the clock insertion to its registers, and
-the core_clk to scan_out arcs with test_mode and scan_en free. Timing with them
-covers the top's paths up to the lane's pins but no path inside a lane. ``scripts/flat_timing`` links the lane's netlist and parasitics into every
-lane instance for those paths.
+``brc_lane_TT.lib`` and ``brc_lane_FF.lib``) for synthesis and timing. These
+are written from the routed lane (``ABSTRACT_FROM`` 6_final, the default).
+Integration needs the same files to read the top's netlist and layout, in
+which ``brc_lane`` is a macro. The Liberty views describe the lane at its pins
+in functional mode: the arcs at its inputs and outputs, with the clock
+insertion to its registers, and the core_clk to scan_out arcs with test_mode
+and scan_en free. Timing with them covers the top's paths up to the lane's
+pins but no path inside a lane. ``scripts/flat_timing`` links the lane's
+netlist and parasitics into every lane instance for those paths.
 
 The setup and hold figures at the lane's data inputs are single values, taken
 at the slew that the lane's input driving cell (BUFx4) gives. Each data input
@@ -461,40 +461,35 @@ with a setup arc therefore carries ``max_transition : 50`` (ps) in all three
 views, written by ``flow/common/abstract.tcl`` from ``view_input_slew`` in
 ``flow/brc_lane/setup.tcl``; test_mode, scan_en and scan_in are left out,
 since they are constant or shift-mode nets. A parent that drives a lane input
-slower than that reads the view's figures as too good: in the third pass the
-top drove lane 3's coef_data over 200 um from one BUFx3, the views read the
-path as met and flat timing read -99.4 ps (``runs/top_third_pass.rst``). The
-top's electrical repair keeps every lane input within the limit, and the
+slower than that reads the view's figures as too good. A top that drove lane
+3's coef_data over 200 um from one BUFx3 met that path on the views, where
+flat timing read -99.4 ps (``runs/top_third_pass.rst``). The top's electrical
+repair keeps every lane input within the limit, and the
 sign-off command's electrical check holds each input to it.
 
-The setup and hold figures of release 1.1's views leave out the lane's own
-on-chip-variation derate. ``write_timing_model`` sets every derate aside while
-it times the arcs, and a parent's derate does not reach check arcs, so a path
-into a memory or butterfly input reads 17.3 to 20.9 ps of setup and 17.9 to
-21.5 ps of hold too good at SS, and 10.3 to 12.3 ps at FF
-(``runs/view_derates.rst``). The clock-to-output arcs need nothing, because
-the parent's derate scales them like any cell arc. A parent on release 1.1's
-views must keep 21 ps of setup and hold on every path into a lane input, as
-the top's repair stage after routing keeps 20 ps of setup
-(``partition_input_margin`` in ``flow/common/eco.tcl``) and its hold repair
-20 ps of hold, and should time the chip flat with ``scripts/flat_timing``.
+The setup and hold figures of the views leave out the lane's own
+on-chip-variation derate (5% in ``constraints/brc_lane.func.sdc``).
+``write_timing_model`` sets every derate aside while it times the arcs, and a
+parent's derate does not reach check arcs. On the lane measured in
+``runs/view_derates.rst``, a path into a memory or butterfly input therefore
+read 17.3 to 20.9 ps of setup and 17.9 to 21.5 ps of hold too good at SS, and
+10.3 to 12.3 ps at FF. The clock-to-output arcs need nothing, because the
+parent's derate scales them like any cell arc. A parent on these views must
+keep 21 ps of setup and hold on every path into a lane input, and should time
+the chip flat with ``scripts/flat_timing``. The top's repair stage after
+routing keeps 20 ps of setup on these paths (``partition_input_margin`` in
+``flow/common/eco.tcl``), and its hold repair 20 ps of hold (``hold_margin``
+in ``flow/brc/setup.tcl``).
 
-Release 1.2's views carry the derate. ``flow/eco/abstract.tcl`` runs after
-``flow/common/abstract.tcl`` for each corner, times every input with and
-without the lane's derates and adds the difference to the view's setup and
-hold figures. It stops unless every figure without derates equals the view's
-within 0.01 ps. A parent on these views needs no margin of its own for the
-lane's variation. The top of release 1.2 is timed on them
-(``runs/top_eco_1_2.rst``).
-
-The abstract handed off is the file that the top was built on. ``make handoff``
-compares it with the hash that the top's floorplan stage recorded (in release
-1.2, the ECO top's stage), and the lane layout with the one that the top's
-final stage merged into its GDS, and stops on a difference. The top of the fourth pass is built on the routed lane's
-abstract and Liberty views, and the sign-off command's macros check finds the
-abstract equal to the lane's final layout (``runs/top_fourth_pass.rst``). The
-first pass built the top on the lane's clock-tree abstract, which differed in
-11 places and left 18 shorts at the lane pin bands.
+An abstract written from the lane's clock-tree database lacks the wires that
+routing later adds in the lane's 2 um pin bands, so the top's router uses that
+room, and a top built on it had 18 shorts there
+(``runs/signoff_first_pass.rst``). The sign-off command's macros check
+compares the abstract with the lane's final layout. The abstract handed off
+must be the file that the top was built on, so ``make handoff`` compares it
+with the hash that the top's floorplan stage recorded, and the lane layout with
+the one that the top's final stage merged into its GDS, and stops on a
+difference.
 
 Hand-off views
 --------------
@@ -502,14 +497,12 @@ Hand-off views
 ``make handoff`` copies or writes every view below into ``build/handoff`` and
 lists their SHA-256 sums in ``build/handoff/SHA256SUMS``. It takes the final
 databases as they stand and starts no stage of either level, so the databases
-are built first. ``RELEASE`` selects them: 1.2, the default, takes the ECO's
-databases (``build/brc_lane_eco`` and ``build/brc_eco``, from ``make eco``),
-and 1.1 those of release 1.1 (``build/brc_lane`` and ``build/brc``, from
-``make final``, ``make abstract`` and ``make brc-final``).
-``HANDOFF_LANE``, ``HANDOFF_LANE_VIEWS`` and ``HANDOFF_TOP`` name the folders
-one by one, and ``HANDOFF_DIR`` the output. The make targets in the table write
-the files that a view is copied from, and ``make handoff`` writes the
-constraints itself.
+are built first, by ``make signoff`` or by ``make final``, ``make abstract``
+and ``make brc-final``. By default it takes ``build/brc_lane`` and
+``build/brc``. ``HANDOFF_LANE``, ``HANDOFF_LANE_VIEWS`` and ``HANDOFF_TOP``
+name the folders one by one, and ``HANDOFF_DIR`` the output. The make targets
+in the table write the files that a view is copied from, and ``make handoff``
+writes the constraints itself.
 
 ================ ======================================== ================ ===========================================
 view             files in build/handoff                   from             checked by
@@ -560,14 +553,13 @@ reads the written files.
 ``make handoff-pins`` and ``make handoff-capture`` rewrite the pin tables of
 this document and ``runs/capture_report.rst`` from the same databases.
 
-On the fourth pass, ``make handoff`` wrote all 18 files from the final
-databases of both levels and checked the abstract and the lane layout against
-the top's stage records, as on the third. On the first pass, each written
-constraint file, read back by hand on the same netlists and parasitics, gave
-the same worst slack, total negative slack and unconstrained endpoints as its
-source; that comparison was not repeated on the later passes. Compared in KLayout on the first
-pass, the ``brc_lane`` cell of the top's GDS held the same instances and shapes
-as the lane's GDS, with 137 of the cells below it renamed by the merge.
+``make handoff`` writes 18 files. Because no check reads the written
+constraint files, they were compared with their sources by hand on the first
+pass: read back on the same netlists and parasitics, each gave the same worst
+slack, total negative slack and unconstrained endpoints as its source. On the
+same pass, KLayout found the ``brc_lane`` cell of the top's GDS with the same
+instances and shapes as the lane's GDS, with 137 of the cells below it renamed
+by the merge.
 
 Capture report
 --------------
@@ -587,14 +579,12 @@ one flat session of the chip for each corner (``flow/common/flat.tcl``, as
 as ``scripts/targets`` does. It exits with 1 when a band misses its budget or
 window and with 2 when it cannot run, and then writes nothing.
 
-On the fourth pass every band meets its window at both corners, with the
-least slack 355.9 ps for setup and 346.9 ps for hold, and every band meets its
-budget: band 1 spreads 26.2 ps at SS and the others at most 22.5 ps. Band 1's
-pins lie east of the keep-out, 75 to 86 um of wire from lane 1's pins; its
-port buffers now stand under the lane pins, so that the long part of each run
-is the port's own wire beside fclk1 (``flow/brc/gplace.tcl``). Left to the
-placer (third pass) band 1 spread 30.2 ps, and with the buffers at the ports
-33.8 ps (``runs/top_fourth_pass.rst``).
+Band 1's pins lie east of the keep-out, 75 to 86 um of wire from lane 1's
+pins. Its port buffers stand under the lane pins, so that the long part of
+each run is the port's own wire beside fclk1 (``flow/brc/gplace.tcl``). With
+the buffers left to the placer, band 1 spread 30.2 ps at SS
+(``runs/top_third_pass.rst``), and with the buffers at the ports 33.8 ps
+(``runs/top_fourth_pass.rst``), both over the budget.
 
 Top flow
 --------
@@ -757,9 +747,20 @@ lane pins are.
 
 The top's stages are ``make brc-synth``, ``brc-floorplan``, ``brc-gplace``,
 ``brc-place``, ``brc-cts``, ``brc-grt``, ``brc-route`` and ``brc-final``, on
-the lane views in ``LANE_VIEWS`` (default build/brc_lane). ``make signoff``
-builds both levels to GDS and runs the sign-off command and the project's own
-checks (``scripts/full_signoff``).
+the lane views in ``LANE_VIEWS`` (default build/brc_lane).
+
+``make signoff`` (``scripts/full_signoff``) builds the lane from RTL to GDS
+with its views, and then the top on them. It runs the sign-off command on
+``build/brc_lane`` and ``build/brc``, ``scripts/scan_shift_check`` and
+``scripts/flat_timing`` on the final databases of both levels, and
+``scripts/reset_x_check --acq-data-zero`` on the RTL. Once both levels are
+built, ``scripts/targets`` and ``scripts/capture_report`` follow. It prints
+the verdict of every step and exits with 1 on any miss.
+
+The ECO flow of release 1.2 is kept in the tree, outside the build and CI,
+and runs at commit 5c42b62 (``eco/``, ``flow/eco.mk``, ``flow/eco/``,
+``signoff/*_eco.toml``, ``designs/*_eco.json``, ``scripts/eco_*`` and
+``tests/test_eco_*.py``).
 
 ``make ci-flow`` fails on an unconstrained endpoint, on a constraint that
 matches no object, on a macro that is unplaced, outside the core, off the
@@ -800,8 +801,8 @@ handoff-pins``) from ``build/brc_eco/6_final.def`` and
 the top, and the lane pin is the one that the port reaches, at its place in the
 placed lane.
 
-These are the databases of release 1.2 as make signoff rebuilds them from a
-clean checkout (runs/release_1_2.rst); the ECO changes no pin.
+These are the databases of release 1.2 (runs/release_1_2.rst). The ECO
+changes no pin.
 
 South edge, west to east:
 

@@ -43,9 +43,7 @@ least 64 cycles apart.
 
 ``acqN_data`` is 0 in every core_clk cycle in which ``acqN_valid`` is low, such
 as during and after a core reset, between blocks, and after ``run`` falls once
-the blocks already started have been output. This holds from release 1.2 on. In
-release 1.1 the value of ``acqN_data`` was left open while ``acqN_valid`` was
-low. Shift mode is not affected.
+the blocks already started have been output. Shift mode is not affected.
 
 Configuration packets
 ---------------------
@@ -204,7 +202,7 @@ corr_data       out    32    correction output register
 bfly_data       in     36    butterfly output for this lane's phase
 bfly_valid      in     1     bfly_data holds bin bfly_index
 bfly_index      in     6     its bin
-acq_data        out    24    output sample, 0 while acq_valid is low (release 1.2)
+acq_data        out    24    output sample, 0 while acq_valid is low
 acq_valid       out    1     acq_data holds a sample
 =============== ====== ===== ==========================================================
 

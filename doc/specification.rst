@@ -209,12 +209,11 @@ Of the 64 inverse-FFT outputs ``z[n]`` of lane ``p``, those with ``n = 4`` to
 high. All four lanes send their sample ``n`` in the same cycle, so output
 sample ``4 (n - 4) + p`` of the block's 224 appears on ``acqp_data``.
 
-From release 1.2 on, ``acqp_data`` is 0 in every cycle in which ``acqp_valid``
-is low. The inverse-FFT output is still registered on the gated back-end clock,
-and the output is that register gated by ``acqp_valid``, so the acquisition
+``acqp_data`` is 0 in every cycle in which ``acqp_valid`` is low. The
+inverse-FFT output is registered on the gated back-end clock, and
+``acqp_data`` is that register gated by ``acqp_valid``, so the acquisition
 memory sees a fixed value on an idle bus and the 96 north data outputs do not
-toggle between blocks. The change was made as an ECO on the routed lane of
-release 1.1 (``runs/lane_eco_1_2.rst``).
+toggle between blocks.
 
 Flipped bands
 ~~~~~~~~~~~~~

@@ -18,7 +18,7 @@ NAME_script.hex  the operations of the run, one 64-bit word each
                  (operation 63:56, band 55:48, field 47:32, value 31:0)
 NAME_adc.hex     the stream length, then one word per stream index holding
                  the 21-bit sample of band b at bits 21b+20 to 21b
-                 (frame bit 20, Q 19:10, I 9:0)
+                 (frame bit 20, Q 19:10, I 9:0), 65,536 words at most
 NAME_expect.hex  the number of expected blocks, then for each a header
                  (version 31:24, bands taking part 19:16, block k 15:0) and
                  its 224 output samples in output order
@@ -42,7 +42,9 @@ Stream indices follow time. A stopped fclk or a link reset therefore loses the
 samples of that time, and the stream resumes with current samples at the first
 edge afterwards. A script can change the fclk periods in mid-run. The new
 period applies from the next edge and the stream index goes on, so a faster
-fclk brings the same stream sooner.
+fclk brings the same stream sooner. A script can also leave out a number of
+edges of one band's fclk from a given stream index on (operation SKIP, 0x34).
+fclk then holds its level for those edges, and their samples are lost.
 
 Each band carries two tones with uniform noise of 24 LSB. Markers are set at
 ``M_k = M0 + 56k`` in all bands, and block ``k`` holds ``s[M_k - 8]`` to
@@ -66,6 +68,8 @@ In every run:
   cycles apart;
 * every block equals an expected block, with ``k`` above that of the previous
   block and a version no lower;
+* ``acqN_valid`` is never unknown, and ``acqN_data`` is exactly 0 in every
+  cycle in which ``acqN_valid`` is low, an unknown value included (rule zero);
 * ``scan_out`` is low;
 * ``cmd_ready`` and ``acqN_valid`` are low from the fourth cycle of a core
   reset, ``cmd_ready`` rises within 6 cycles of its release, and the word
@@ -112,14 +116,24 @@ gap             one band's fclk holds after its next rising edge, so that the
                 edge
 =============== ===============================================================
 
-The still rule follows from the back-end clock gate. Inverse-FFT output ``n``
-is on ``acqN_data`` in cycle ``c + 78 + n`` (``doc/interface.rst``), so the last
-output of a block (``n = 63``) arrives four cycles after its last valid sample
-(``n = 59``). Once that block has left and ``run`` is low, no block is in
-flight, the gate is closed and the output register cannot change. The stop run
-sets the rule after each stop and clears it before ``run`` rises. The value
-held is not checked in release 1.1, whose interface leaves ``acqN_data`` open
-while ``acqN_valid`` is low. Release 1.2 adds the zero rule (`Release 1.2`_).
+The zero rule is the interface's rule for ``acqN_data`` while ``acqN_valid`` is
+low. ``tests/test_bench_rules.py`` applies
+``tests/cases/acq_data/held_sample.patch`` to a copy of the RTL, with which
+``end_discard`` shows its last sample on ``acqN_data`` while ``acqN_valid`` is
+low, and requires the stop run to fail on the zero rule in all four lanes. On
+``rtl/`` the same run must pass.
+
+The still rule follows from the back-end clock gate. Output ``n`` of the
+inverse FFT is due on ``acqN_data`` in cycle ``c + 78 + n``
+(``doc/interface.rst``), so the last output of a block (``n = 63``) reaches
+the output register four cycles after its last valid sample (``n = 59``).
+Once that block has left and ``run`` is low, no block is in flight, the gate
+is closed and the output register cannot change. The stop run sets the rule
+after each stop and clears it before ``run`` rises. Because
+``acqN_data`` is that register gated by ``acqN_valid``, it is 0 from the cycle
+after the last valid sample, so a run that keeps the zero rule keeps the still
+rule as well. Whether the back-end gate stays open after the last block cannot
+be seen at the ports.
 
 When a block matches nothing, the testbench prints the nearest expected block
 and its first differing sample with lane and index ``n``.
@@ -159,8 +173,10 @@ stop             ``run`` falls while a block enters the FFT. That block is outpu
                  follow, each after seven blocks, so the back-end clock gates
                  close four times in one run. A fifth stop comes while the
                  first block after a rise enters the FFT, so that block reaches
-                 the butterfly alone, with no earlier block in the back end.
-                 After each stop ``acqN_data`` must hold still (rule still).
+                 the butterfly alone, with no earlier block in the back end,
+                 and only the back-end tail keeps the gate open until it
+                 arrives. After each stop ``acqN_data`` must hold still (rule
+                 still).
 faults           fclk stops for 520 cycles on bands 1 and 2, then on bands 0 and 3.
                  The links of bands 0 and 3 are reset and released while their fclk
                  is still stopped, and both link bits stay low until the clocks
@@ -169,7 +185,44 @@ faults           fclk stops for 520 cycles on bands 1 and 2, then on bands 0 and
                  it has realigned, and three markers of band 3 are missing, so that
                  its search runs out. Each band is declared down or loses alignment
                  with its sticky error, reads as zero until it has realigned and
-                 rejoins, and status clear removes the error.
+                 rejoins, and status clear removes the error. Band 3 also reads as
+                 zero in the block before its first missing marker, because that
+                 block is not followed by a marker.
+                 Two short stops follow, each in block ``k`` of one band, with
+                 the other three bands watched for an error or a lost link. Band
+                 1's fclk stays low after the falling edge that takes
+                 ``M_k + 58`` and rises again 104 edges after the one that took
+                 ``M_k + 57`` (SKIP of 102 edges, about 147 cycles, 102 samples
+                 lost). That is longer than the 12 cycles that the
+                 framer takes for a stop and shorter than the timeout, so block
+                 ``k`` of band 1 is late for its marker. The bands taking part
+                 are 1101 in blocks ``k`` to ``k + 3``, 1101 or all four in
+                 ``k + 4`` to ``k + 6`` and all four from ``k + 7``, and band 1
+                 ends with its link up and its sticky error set. Then band 3's
+                 fclk misses one period, which loses ``M_k + 55`` and
+                 ``M_k + 56``, a stop too short to be seen. Band 3's block ``k``
+                 is not intact, so the bands taking part are 0111 in block
+                 ``k``, 0111 or all four in ``k + 1`` to ``k + 3`` and all four
+                 from ``k + 4``, and band 3 ends with its sticky error. Both
+                 parts follow the specification's rules for a shorter stop of
+                 fclkN (Framing).
+meets            Two sweeps of 24 rounds, with command words sent back to back.
+                 Each round offers a packet 5 to 16 cycles after the last sample
+                 of a block reaches band 0's pins, stepping one cycle a round,
+                 twice over, so that one round of each sweep meets the cycle in
+                 which the scheduler decides to start that block. In the first
+                 sweep the packet is a control packet with ``run`` at 0, and the
+                 block is the third after ``run`` rose. It comes out whole
+                 and correct or not at all, the blocks before it come out in
+                 order, and the output then stays quiet. In the second, after
+                 ``run`` rises with shadow enables 1101, the packet is a swap of
+                 the enables, which removes band 1, and the block is the first
+                 after the rise. It takes part whole with all four bands or
+                 without band 1, and the next two without band 1. Band 1 is
+                 enabled again while ``run`` is low.
+                 Both sweeps check the rule that a ``block_start`` meeting a flush
+                 is streamed whole and the flush follows (specification,
+                 Framing).
 skew             Bands 1 and 2 arrive 32 cycles late, outside the window. They keep
                  their links, take part in no block and raise no error. A marker
                  at a wrong count on each of them later sets its sticky error,
@@ -240,7 +293,10 @@ each outcome that it permits, within these bounds:
   take part or read as zero;
 * a block whose band's link is reset in the last 8 cycles of its FFT input or
   after it, as the sweep run places that input, may take part or read as zero;
-* a block started before a swap that disables its band may still take part;
+* a block started before a swap that disables its band, or in the cycle in
+  which the swap applies, may still take part;
+* a block whose start is decided in the cycle in which ``run`` falls comes out
+  whole or not at all;
 * while ``run`` is low every framer flushes, so every link bit of ``status``
   is low and no sticky error is set;
 * while a buffer overflows, each block of its band may take part or read as
@@ -269,11 +325,15 @@ Known limits
   which fclk0 stops is still in the capture registers, which depends on band
   0's phase and offset. The run does not check that it is, so a change of
   either must be followed by a mutant run.
-* The sweep run catches lane mutant 103 only while band 0's reset meets input
-  cycle 62, so only while a block enters the FFT 12 cycles after the sample
-  that follows it is sent. The run does not check this, so a change of the
-  latency from the ADC pins to the FFT, or of the run's clocks and phases,
-  must be followed by a mutant run.
+* The sweep run places the first FFT input of every block 12 cycles after the
+  sample that follows the block is sent, and moves its resets across the input
+  from there. The run does not check that the RTL keeps this latency, so a
+  change of the latency from the ADC pins to the FFT, or of the run's clocks
+  and phases, must be followed by a mutant run.
+* The meets run does not check that one of its rounds meets the start
+  decision. A change of the latency from the ADC pins to the scheduler, or of
+  the run's clocks and phases, must be followed by a check that the rounds
+  still cover the decision.
 * The sign-off crossing check does not judge Gray coding. The lane's unit
   bench ``tests/unit/lane_fifo_tb.sv`` checks that each pointer changes one
   bit at a time.
@@ -282,96 +342,66 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
-logic at each level. The lane's mutants are placed in ``u_lane0`` of the same
-bench. The runs ``signoff run signoff/brc_lane.toml --only bench,mutants`` and
-``signoff run signoff/brc.toml --only bench,mutants``, with the eleven runs
-above, give:
+logic at each level and runs the twelve runs above on each. The lane's mutants
+are placed in ``u_lane0`` of the same bench. Mutants proved equivalent are
+replaced by new draws and are not counted. At each level at least 26 of 30 and
+14 of 20 must be caught. The checks are ``signoff run signoff/brc_lane.toml
+--only bench,mutants`` and ``signoff run signoff/brc.toml --only
+bench,mutants``.
 
-===== ============ ============= ================ ==========
-level caught, all  caught,       proved           check time
-                   control       equivalent
-===== ============ ============= ================ ==========
-lane  30 of 30     18 of 20      3 and 1          161 s
-top   29 of 30     18 of 20      1 and 2          638 s
-===== ============ ============= ================ ==========
+Mutations that change no port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Proved equivalent mutants are replaced by new draws and are not counted.
-Both bars (26 of 30, 14 of 20) are met. The mutants that an earlier bench let
-through, and the run that now catches each, are:
+The following mutations leave every port unchanged, so no bench can catch
+them. The check counts such a mutant as a survivor unless its proofs settle
+it as equivalent.
 
-===== ====== ================================================ ==================================================
-level mutant change                                           result
-===== ====== ================================================ ==================================================
-top   14     read pointer bit 1 into the fclk side of lane 0  caught by overflow, where band 0 loses words
-             stuck at 0                                       below 64 and sets its sticky error
-top   25     fclk-side reset of lane 3 asserted only at an    caught by faults, where band 3 aligns on words from
-             fclk edge                                        before its link reset and reports its link up
-top   103    back-end block count of lane 3 steps from 1 to 3 caught by stop, where the count wraps after three
-                                                              stops and the fourth gates lane 3 with a block inside
-top   105    ``back_tail != 0`` stuck at 1 in the back-end    caught by stop: the back end of lane 1 is never
-             gate enable of lane 1                            gated, and ``acq1_data`` changes after the last
-                                                              block has left (rule still)
-top   106    write pointer of lane 3 advances on a write      caught by overflow, where band 3 writes past its
-             into a full buffer                               read side and corrupted blocks come out intact
-lane  5      ``!back_block_in`` inverted where the back-end   caught by stop: the count only grows, so the gate
-             block count steps down                           stays open after the first stop and ``acq0_data``
-                                                              changes after the last block has left
-lane  18     ``core_arst_n`` stuck at 1 into the fclk reset   caught by resets: after the core reset the samples
-             synchronizer                                     held when fclk0 stopped reach the buffer, band 0
-                                                              aligns on the stale marker and sets its sticky error
-lane  95     bit 2 of the back-end tail decrement stuck at 0  caught by stop: the tail lasts 81 cycles in place
-                                                              of 161, so the lone block of the fifth stop meets a
-                                                              gated back end and is lost
-lane  102    ``timeout_hit`` stuck at 0 in the timeout flag   caught by resets: band 0 stays stopped after its
-                                                              timeout, the idle count wraps, and the sticky
-                                                              error returns 256 cycles later, after its clear
-lane  103    ``intact_push`` inverted as the write enable of  caught by sweep: the flag is taken one cycle
-             the intact flags                                 before the last FFT input, so when band 0's link
-                                                              reset meets input cycle 62 the block takes part
-                                                              with its last input sample zeroed
-===== ====== ================================================ ==================================================
-
-The back-end tail only matters for a block that reaches the butterfly with no
-block before it still in the back end. In a stream of blocks the previous block
-holds the gate open, so every stop before the fifth hid lane mutant 95. Lane
-mutant 103 shows only when a link reset meets the one input cycle before the
-last, and the resets run, with its resets 24 cycles into a block, never does.
+* ``timer_bank[1]`` stuck at 1 in ``block_buffers``. The two write-window
+  timers are loaded in turn at each ``block_start``, each with the current
+  ``bank_pointer``. ``timer_next`` and ``bank_pointer`` both reset to 0 and
+  both toggle at every ``block_start``, so they are always equal and timer 1 is
+  only ever loaded with bank 1. Its bank is read only while the timer is busy,
+  which it is only after such a load, so its reset value is never read.
+* ``back_active`` stuck at 1 in ``lane_control``. ``back_active`` masks the inverse FFT's
+  ``out_valid`` on its way to ``acq_valid``. ``lane_control`` counts a block in
+  ``back_blocks`` from the cycle after its first bin reaches the lane until its
+  last inverse-FFT output, so in every cycle in which ``out_valid`` is high the
+  back-end gate is open and was open in the cycle before, and ``back_active``
+  is high. The gate closes only after the edge that clears ``out_valid`` at a
+  block's last output, so the value it holds is low. A core reset clears the
+  count and ``out_valid`` together, with the gate open.
+* ``back_tail != 0`` stuck at 1 in the back-end gate enable of
+  ``lane_control``. The gate then never closes. With no block in the back end
+  the inverse FFT runs as it does between blocks while ``run`` is high,
+  ``acq_valid`` stays low and ``acq_data`` is 0, so only the power changes.
+* Bit 1 of the inverse FFT's output count (``out_index`` in ``ifft``) inverted
+  before its increment. The count runs 0, 3, 2, 1, 4, 7, 6, 5 and so on, so
+  every group of four keeps its indices. End discard keeps whole groups
+  (``n = 4`` to 59), and the data follows the pipeline and not the count, so
+  ``acq_valid`` and every valid sample are unchanged. The count reaches 63 two
+  outputs early, so ``out_valid`` falls, and the back-end block count steps
+  down, two cycles early, while ``acq_valid`` is low and ``acq_data`` is 0.
 
 Survivors
 ~~~~~~~~~
 
-Two of the top's survivors are equivalent. The check's proofs did not settle
-them within their time limit, since each needs an invariant over registers that
-the mutant does not touch, so they stay listed as survivors.
+========= ============ ============ ============================================
+level     all          control      survivors
+========= ============ ============ ============================================
+brc_lane  30 of 30     17 of 20     90, 97 and 107 (control)
+brc       29 of 30     17 of 20     14 (all), 95, 105 and 109 (control)
+========= ============ ============ ============================================
 
-* Top 13, ``timer_bank[1]`` stuck at 1 in ``block_buffers``. The two
-  write-window timers are loaded in turn at each ``block_start``, each with the
-  current ``bank_pointer``. ``timer_next`` and ``bank_pointer`` both reset to 0
-  and both toggle at every ``block_start``, so they are always equal and timer
-  1 is only ever loaded with bank 1. Its bank is read only while the timer is
-  busy, which it is only after such a load, so its reset value is never read.
-* Top 95, ``back_active`` of lane 1 stuck at 1. ``back_active`` masks the
-  inverse FFT's ``out_valid`` on its way to ``acq_valid``. A block is counted
-  in ``back_blocks`` from the cycle after its first bin reaches the lane until
-  its last inverse-FFT output, so the back-end gate is open and has run in the
-  cycle before, and ``back_active`` is high, in every cycle in which
-  ``out_valid`` is high. The gate closes only after the edge that clears
-  ``out_valid`` at the block's last output, and the held value stays low until
-  a new block has opened the gate. A core reset clears the count, the block
-  phases of the inverse FFT and ``out_valid`` together, with the gate open.
+The numbers are those of the sign-off run in ``runs/release_1_3.rst``. Top 14,
+95, 105 and 109 are the four mutations above, in that order (95 and 105 in
+``u_lane1``, 109 in ``u_lane3``). The lane's three change a port, or leave it
+as it is, in ways that the bench cannot tell from the RTL:
 
-Three survivors change something at a port that the specification leaves
-open, so the bench cannot check it:
-
-* Top 109, bit 1 of the inverse-FFT output count of lane 3 inverted before its
-  increment. The count runs 0, 3, 2, 1, 4, 7, 6, 5 and so on, so every group of
-  four keeps its indices. End discard keeps whole groups (``n = 4`` to 59), and
-  the data follows the pipeline and not the count, so ``acq3_valid`` and every
-  valid sample are unchanged. The count reaches 63 two outputs early, so after
-  the last block of a stop the back end of lane 3 is gated two cycles early and
-  ``acq3_data`` holds ``z[61]`` in place of ``z[63]``. The interface leaves
-  ``acqN_data`` open while ``acqN_valid`` is low, so the bench checks that it
-  holds but not what it holds.
+* Lane 90, bit 2 of the state that the framer's ``WAIT`` takes for a late
+  block stuck at 0. The code of ``DROP`` becomes that of ``SKIP``. The two
+  share one branch of the state machine, and neither ``aligned``,
+  ``ready``, the feed nor any other branch tells them apart, so the late
+  block is consumed exactly as in the RTL. The mutant changes no port.
 * Lane 97, bit 4 of the front-end flight count decrement stuck at 1. The count
   never returns to zero, so the front-end gate of lane 0 stays open after its
   first block. The framer of a disabled band flushes in every cycle and its FFT
@@ -390,57 +420,25 @@ open, so the bench cannot check it:
   With the mutant on, that run prints band 0 down after its gap of 160 cycles,
   with the link bit and the sticky error on edge 165 as in the RTL, and passes.
 
-The effects of mutant 97 above are read from the RTL. Those of mutant 107 are
+The effects of mutants 90 and 97 are read from the RTL. Those of mutant 107 are
 from the timeout run with the mutant on (``+signoff_mutant=107`` on the bench
 that ``signoff run signoff/brc_lane.toml --only mutants`` builds).
 
-Release 1.2
------------
+Reset simulation
+----------------
 
-Release 1.2 changes the lane as an ECO, with patches in ``eco/`` that
-``make eco-sources`` applies to copies of ``rtl/`` and ``tb/`` in ``build/eco``.
-The testbench patch adds one rule, zero, checked in every cycle of every run
-from the fourth cycle of the first core reset on: for each lane, ``acqN_valid``
-must be known, and while it is low ``acqN_data`` must be exactly 0, an unknown
-value included. The configurations ``signoff/brc_lane_eco.toml`` and
-``signoff/brc_eco.toml`` run the bench, gate simulations, coverage and mutants
-on the patched copies, and CI runs the patched bench at the top.
-``tests/test_bench_rules.py`` runs the patched bench on release 1.1's RTL, where
-every run fails at the first discarded sample of the first block (``acq0_data
-00b08d at cycle 1239 with acq0_valid low, expected 0`` in the stop run), and on
-the patched RTL, where it passes. ``scripts/reset_x_check --acq-data-zero``
-also requires every ``acqN_data`` to be 0, and not unknown, after reset. On
-release 1.1's RTL it fails (``acq0_data`` unknown in 90 of the 336 power-up
-cycles), which ``tests/test_reset_x.py`` shows.
-
-The mutant check draws its mutants from the patched RTL. In the development
-runs of ``runs/lane_eco_1_2.rst`` and ``runs/top_eco_1_2.rst`` it gives:
-
-===== ============ ============= ===================================
-level caught, all  caught,       survivors
-                   control
-===== ============ ============= ===================================
-lane  29 of 30     18 of 20      5 (all), 97 and 107 (control)
-top   29 of 30     17 of 20      14 (all), 95, 105 and 109 (control)
-===== ============ ============= ===================================
-
-Lane 97 and 107 and top 95 are the survivors of release 1.1 described above,
-and top 14 is release 1.1's top 13 (``timer_bank[1]``). Three survivors are new
-or changed by the patch, and each acts only on the back-end clock gate or on
-``acqN_data`` while ``acqN_valid`` is low:
-
-* Lane 5 and top 105 keep the back-end gate open after the last block
-  (``!back_block_in`` inverted where the block count steps down, and
-  ``back_tail != 0`` stuck at 1). Release 1.1 caught both with the still rule,
-  because the gated output register then kept loading. With the patch the
-  output is that register gated by ``acqN_valid``, and ``acqN_valid`` comes from
-  the ungated clock and needs a block in the back end, so every port is the
-  same whether the gate is open or not. They change power only.
-* Top 109 gates lane 3's back end two cycles early after the last block of a
-  stop. In release 1.1 ``acq3_data`` then held ``z[61]`` in place of ``z[63]``.
-  With the patch both read 0, so no port changes.
-
-The design does not change for any of them.
+``scripts/reset_x_check`` simulates ``brc`` from the RTL in four states with
+Icarus Verilog (``tb/reset_x_tb.sv``), through a power-up reset and a core
+reset in mid-run, with every fclk running, random samples with markers, and
+no command. In every cycle from the fifth on, ``status``, ``acqN_valid`` and
+``scan_out`` must be 0, and ``cmd_ready`` must be known, low while the reset
+is held and high from the second core_clk edge after its release. With
+``--acq-data-zero``, as ``make signoff`` runs it, every ``acqN_data`` must be
+exactly 0 as well. The check exits with 1 on a miss and with 2 when it cannot
+run. ``tests/test_reset_x.py`` applies
+``tests/cases/acq_data/held_sample.patch`` to a copy of the RTL and requires
+the check to fail on all four ``acqN_data``, and requires it to pass on
+``rtl/``.
 
 Scan
 ----
@@ -535,15 +533,20 @@ Flat timing and targets
 
 ``scripts/flat_timing`` links both levels' final netlists in OpenSTA with the
 top's parasitics and four copies of the lane's, and times the functional and
-shift modes at SS and FF, one session each. The lanes' own crossings between
-fclk and core_clk are bounded as in the lane's constraints, because the top's
-constraints see the lanes through their views only. An unannotated net fails
-the run. ``scripts/targets`` measures what the sign-off command does not: lane
-utilization, the plain channels, the SLVT share of each level, core_clk and
-fclk insertion and skew, the per-lane capture report and the sum of both
-levels' IR drop, read from the sign-off reports. Both exit with 1 on a miss
+shift modes at SS and FF, one session each, under the top's constraints in
+``constraints/``. The lanes' own crossings between fclk and core_clk are
+bounded in ``constraints/brc.func.sdc`` as in the lane's constraints: one
+core_clk period (941 ps) with the clock latency ignored, and no hold check.
+The bound applies only where ``u_lane0`` is hierarchical, that is, when the
+chip is timed flat, because through the lanes' views these paths lie inside
+the lanes. An unannotated net fails the run. ``scripts/targets`` measures what
+the sign-off command does not: lane utilization, the plain channels, the SLVT
+share of each level, core_clk and fclk insertion and skew, the per-lane
+capture report and the sum of both levels' IR drop, read from the sign-off
+reports. Both exit with 1 on a miss
 and with 2 on anything they cannot read. ``tests/test_flat_timing.py`` and
 ``tests/test_targets.py`` show each kind of failure on small hand-written
 cases in ``tests/cases/flat`` and ``tests/cases/targets`` (a slow lane path, a
-lane net without parasitics, a 13 um channel, an IR sum over the limit, a
-late data lane). Neither script has been run on routed databases yet.
+lane net without parasitics, functional constraints without the crossing
+bound, a 13 um channel, an IR sum over the limit, a late data lane).
+``make signoff`` runs both scripts on the final databases.

@@ -135,7 +135,7 @@ module reset_x_tb;
   end
 
   // output checks, mid-cycle
-  // +acq_data_zero adds acqN_data, which is 0 while acqN_valid is low from release 1.2 on
+  // +acq_data_zero adds acqN_data, which is 0 while acqN_valid is low
   string output_name [OUTPUTS] = '{"cmd_ready", "status", "acq0_valid", "acq1_valid", "acq2_valid",
                                    "acq3_valid", "scan_out", "acq0_data", "acq1_data", "acq2_data",
                                    "acq3_data"};

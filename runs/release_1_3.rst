@@ -1,0 +1,195 @@
+Release 1.3
+===========
+
+Release 1.3 mends three faults of the lane's block flow that put wrong samples
+on ``acqN_data`` with ``acqN_valid`` high, in releases 1.1 and 1.2 alike. It is
+one new layout of both levels from RTL that also holds release 1.2's
+``acq_data`` change, built and signed off by ``make signoff`` from a clean
+checkout. The ECO flow of release 1.2 stays in the tree, outside the build and
+CI, and runs at commit ``5c42b62``.
+
+Faults and fixes
+----------------
+
+A start that meets a flush. The scheduler decides ``block_start`` from ``run``
+and ``enable_active`` as they stand before a packet takes effect, and the lane
+registers ``run``, ``band_enable`` and ``block_start`` once each. A control
+packet with ``run`` = 0 accepted in the cycle of a start decision, or a swap
+that clears a band's enable and applies in that cycle, therefore reaches the
+framer in ``READY`` together with the start. The flush had priority and sent
+the framer to ``SEARCH``, while the feed started with ``block_intact`` set.
+Nothing was consumed, and the FFT took the oldest overlap sample again and
+again, so all 224 samples of the block were wrong. The framer now takes a start
+in ``READY`` first and holds the flush in ``flush_pending`` until the stream
+ends (``start_take`` in ``rtl/block_framer.sv``). This covers every flush
+source, the down detection included.
+
+A block cut by a missed fclk period. The framer made a block ready once 56
+samples from its marker were buffered and judged it by markers inside it. When
+the lost samples include the block's last sample and the next marker, no marker
+falls inside, and the block was used with a sample of the next advance in its
+last place. A block is now ready only when the sample after its 56 is buffered
+too, and it is reported not intact when that sample is not a marker
+(``tail_error``).
+
+A block delayed by a short fclk stop. The word that holds a block's last
+samples waits in ``adc_rx`` for the next rising edge, so a stop shorter than
+the down limit delays the whole block. Its ``block_ready`` then fell in the
+window of a later marker of the running bands, and the block took part with
+their blocks of that marker. The framer now counts 12 core_clk cycles without
+a word as a stop, counts the samples buffered at that moment together with
+the overlap store (``stale``), and consumes a block that holds any of them as
+on ``block_drop``. Without a ready, a running band leaves the running set with
+its alignment error after the window, and the samples lost in the stop then
+break its marker count, so it aligns again on the common marker.
+
+Tests
+-----
+
+The bench gained the run ``meets`` and two parts of ``faults``
+(``doc/verification.rst``). Each fails on the framer of ``5c42b62`` and passes
+on the new one, on Verilator 5.046 with the bench of this release:
+
+============================ ============================================== ==========
+case                         framer of 5c42b62                              new framer
+============================ ============================================== ==========
+1A, run falls at the start   3 of 24 rounds output a block that matches no   pass
+decision (meets, sweep 1)    expected block
+1B, band leaves by a swap at 2 of 24 rounds output a block that matches no   pass
+the start decision (meets,   expected block
+sweep 2)
+2A, band 1's fclk stops for  the block of marker M is output with the        pass
+147 cycles (faults)          others' blocks of M + 112, no expected match
+2B, band 3 loses M + 55 and  band 3 takes part in block M with a sample of   pass
+M + 56 (faults)              the next advance, no expected match
+============================ ============================================== ==========
+
+A probe copy of the framer with a print in the cycle of a start that meets a
+flush showed the meeting in two rounds of sweep 1 (all four lanes) and one
+round of sweep 2 (lane 1) on the new framer. The bench itself cannot see the
+meeting, so a later change of the decision's timing by more than the sweep's
+reach would leave the run passing without meeting it.
+
+The ``faults`` run also expects band 3 out of the block before its first
+missing marker, which is not followed by a marker.
+
+Constraints and CI
+------------------
+
+``constraints/brc.func.sdc`` bounds the lanes' crossings between each fclk and
+``core_clk`` (941 ps, no hold) when ``u_lane0`` is hierarchical, as
+``brc.shift.sdc`` does with its flat-only exceptions, so the hand-off's
+``brc.func.sdc`` carries the bound for a flat run of the chip.
+``flow/common/flat.tcl`` no longer adds it. On the test case of
+``tests/test_flat_timing.py`` the constraints without it fail func setup at SS
+by 177.9 ps, with the crossing paths timed as synchronous.
+
+CI's early sign-off of the top now runs on ``build/brc/3_place.odb`` after the
+top is placed.
+
+First layout, clean run of 4eb22ec
+----------------------------------
+
+``make signoff THREADS=13`` ran on a fresh clone of commit ``4eb22ec`` in a
+folder of its own, from 04:42 to 07:35 UTC (2 h 53 min), on a new machine of
+the kind (15 cores).
+Beside it ran the function checks of both levels at low priority and, for 25
+minutes, a trial of the lane's stages up to global route on 6 threads (Open
+for release 1.3, below). The steps:
+
+==================== ======== ===============================================================
+step                 time     result
+==================== ======== ===============================================================
+build_brc_lane       6,680 s  ok
+signoff_brc_lane     583 s    SIGNOFF FAIL brc_lane: 24 passed; failed: slack, electrical
+build_brc            2,069 s  ok
+signoff_brc          902 s    SIGNOFF FAIL brc: 27 passed; failed: levels (the lane's FAIL)
+scan_shift           123 s    ok
+reset_x              4 s      ok
+flat_timing          156 s    FAIL in func FF (hold) and shift FF (hold)
+targets              159 s    targets: 47 passed, 0 missed, 0 not measured
+capture              288 s    capture report: every band within 30 ps of its median, window met
+                              at SS and FF
+==================== ======== ===============================================================
+
+The run ended with ``6 passed, 3 failed``.
+
+Release 1.3 is therefore not signed off. Everything of the function group
+passed at both levels: the twelve bench runs on RTL and gates, coverage,
+equivalence and mutants (lane 30 of 30 and 17 of 20, survivors 90, 97 and
+107; top 29 of 30 and 17 of 20, survivors 14, 95, 105 and 109, each
+explained in ``doc/verification.rst``). So did the top's own slack and
+electrical checks, DRC on the drawn windows, LVS and IR drop at both levels.
+
+The lane's misses, from its sign-off report:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.015777 ns (at least 0), adc_word[20]_reg/QN to u_elastic_buffer.g_row[22].stored[20]_reg/D; 9 of 17442 endpoints miss, by 0.05033 ns in all
+   fail hold/shift/FF: -0.015777 ns (at least 0), adc_word[20]_reg/QN to u_elastic_buffer.g_row[22].stored[20]_reg/D; 9 of 17228 endpoints miss, by 0.05033 ns in all
+   fail hold/func/TT: -0.001986 ns (at least 0), adc_word[20]_reg/QN to u_elastic_buffer.g_row[22].stored[20]_reg/D; 1 of 17442 endpoints miss
+   fail slew/func/SS: 11 pins over; worst u_elastic_buffer.g_row[52].stored[22]_reg/D 0.3348 ns (at most 0.32), u_elastic_buffer.g_row[62].stored[22]_reg/D 0.3338 ns (at most 0.32)
+
+Both sit on the elastic buffer's write side in the lane's north-west corner,
+where the 64 row clock gates and their trees share the area with the
+``adc_word`` nets that reach every row. Global route left that corner far
+over capacity, where the fourth pass had four gcells one track over:
+
+.. code-block:: text
+
+   violation type: Vertical congestion
+   	comment: capacity:17 usage:414 overflow:397
+   	bbox = (22.2300, 103.1700) - (22.8000, 103.7400) on Layer -
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_elastic_buffer.g_row[22].row_clk
+
+The router gave up the non-default rule on seven row clock roots and took
+detours, and the last leaf of row 22's tree reaches its flops 61.4 ps after
+its input at FF. The data from ``adc_word[20]_reg`` takes two cells, both
+already of the slowest flavour, so the repair stage after routing, which swaps
+flavours only, had nothing left to swap (``eco: min round 1, 20 paths under
+5.0 ps, 0 cells swapped``). The placement stage's timing-driven rounds and
+The lane's stages and settings are those of release 1.1. What changed under
+them is the netlist (48,947 cells after synthesis, 103 more than release 1.2's
+lane), and with it the placement.
+
+Setup closed at both levels, the lane at +7.07 ps (``u_ifft.twiddle_a[4]_reg``
+to ``u_ifft.u_twiddle_a.im_sum_q[19]_reg``) after -15.64 ps at global route
+on the framer's queue, the top at +18.31 ps (``u_butterfly.part_pipe[17]_reg``
+to ``bfly_data[34]_reg``), with top hold +8.55 ps at FF (``u_lane3/bin_data[27]``
+to band 3's ping SRAM).
+
+Flat timing shows the lane's hold miss in every lane (func FF -16.1 ps, 36
+endpoints) and a second miss that the top's sign-off on the lane's views
+does not see, in shift mode at FF:
+
+.. code-block:: text
+
+   func   FF      214.8      0.0  0        -16.1     -205.0   36       annotated   FAIL
+   shift  FF      744.1      0.0  0        -21.8     -2111.9  314      annotated   FAIL
+   Startpoint: u_lane0/bin_data[4]_reg ... Endpoint: u_buffers.u_band0_ping_a.u_macro   -21.75 slack (VIOLATED)
+
+The lane's views leave out its own derate and read hold into the top up to
+21.5 ps too good (``runs/view_derates.rst``). Release 1.2's top was timed on
+views with the derate, which ``flow/eco/abstract.tcl`` added, and the normal
+abstract step does not add it, so the top's hold repair stopped at +8.5 ps on
+views that are 30 ps short of the flat figure on these paths.
+
+The own targets pass (``scripts/targets``, 47 of 47): lane utilization 57.6%,
+SLVT share 17.5% (lane) and 15.0% (top), core_clk insertion 519.5 ps at SS and
+333.1 ps at FF, skew 74.1 ps on the chip and 40.6 ps in each lane at SS.
+Capture spreads at most 23.8 ps from its band's median (band 1 at SS), with
+at least 364.8 ps of setup and 343.4 ps of hold left in the windows.
+
+Open for release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+* The lane's write side must route without overflow before detailed routing.
+  Padding the elastic buffer's cells by one site on each side made no
+  difference (global placement gave the same figures, since
+  ``set_placement_padding`` is read by the detailed placer and not by global
+  placement), and the trial was stopped in global route, whose repair had
+  started from the same worst path as this run's. A fix is to be judged at global route.
+* The abstract step must write views with the lane's derate, as
+  ``flow/eco/abstract.tcl`` did, so that the top's hold repair sees the lane's
+  inputs as flat timing does.
+* Then one clean ``make signoff`` of both levels.

@@ -11,85 +11,61 @@ and the top `brc`, with 18 SRAMs.
 
 ![routed top](doc/images/brc_routed.png)
 
-The routed top of release 1.2 as make builds it, with its four routed lanes
-(R0, R0, MY, MY), cells coloured by unit, the coefficient tables in the
+The routed top of release 1.2, the signed-off release, with its four routed
+lanes (R0, R0, MY, MY), cells coloured by unit, the coefficient tables in the
 spine, the band buffer SRAMs along the south edge, the hatched keep-out and
 the M7 straps (`scripts/layout_picture.py top` on the final DEFs of the ECO's
-top and lane from the clean run of `aa8ed17`; release 1.2 changes 37 cells
-in each lane and swaps two cells at the top to SLVT).
+top and lane from the clean run of `aa8ed17`).
 
-**Release 1.2 is current.** It is release 1.1 with one functional change,
-made as an ECO on release 1.1's routed databases: each `acqN_data` is 0 in
-every cycle in which `acqN_valid` is low, so the acquisition memory sees a fixed
-value on an idle bus and the 96 north data outputs do not toggle between
-blocks (`doc/interface.rst`). Release 1.1's RTL and lane flow are
-unchanged; the top's electrical repair was changed after `1da21a1` because the
-top that make rebuilds missed slew at FF (below). The RTL and testbench change
-are patches in `eco/`, which make applies to copies in `build/eco`. The lane's
-ECO stage synthesizes the patched RTL, copies the changed outputs' cones into
-release 1.1's routed lane (37 cells in, 24 out, none moved), routes the 62
-changed nets with every other wire held as it is, and writes the lane's GDS,
-LEF and Liberty views again; the new views carry the lane's own on-chip
-variation, which release 1.1's leave out (`runs/view_derates.rst`). The top is
-release 1.1's, placement and wiring unchanged, checked again on the new lane
-views and GDS; where those views take setup slack on a path into a lane, the
-top's ECO stage swaps cells to SLVT cells of the same size (two on the top of
-the clean run that signs it off), which changes no place or wire (`runs/lane_eco_1_2.rst`,
-`runs/top_eco_1_2.rst`).
+**Release 1.2 is the signed-off release. The repository holds release 1.3,
+which is not signed off.** Release 1.3 mends three faults of the lane's block
+flow that put wrong samples on `acqN_data` with `acqN_valid` high in releases
+1.1 and 1.2: a `block_start` that meets a flush in the framer (run falling, or
+a band leaving by a swap, in the cycle of the start decision), a block cut by
+a missed fclk period, and a block delayed by an fclk stop shorter than the
+down limit (`runs/release_1_3.rst`, `doc/specification.rst`, Framing). It is
+one new layout of both levels, from RTL that also holds release 1.2's
+`acq_data` change. Its first clean `make signoff THREADS=13`, of commit
+`4eb22ec`, built both levels to GDS and passed every check of the function
+group at both (the bench with its new runs, gate simulation, coverage,
+equivalence, mutants). The lane misses hold at FF by 15.8 ps on 9 elastic
+buffer write paths and slew on 11 of their pins, after global route left the
+elastic buffer's corner far over capacity, and flat timing misses hold in
+shift mode at FF by 21.8 ps on the lanes' paths into the band buffer SRAMs,
+which the top's sign-off on the lane's views does not see. Both are open
+items below.
 
 | release | commit | what | status |
 |---|---|---|---|
-| 1.2 | `1032897` (flow and sign-off configuration), records after it | release 1.1 with the acq_data ECO | signed off: the clean `make signoff THREADS=13` of commit `aa8ed17` passed all 19 steps, SIGNOFF PASS for `brc_lane`, `brc`, `brc_lane_eco` and `brc_eco` and every own script on both releases (`runs/release_1_2.rst`); `signoff run --release` passes both ECO configurations, and DRC seeds chosen for that run's top checked every window that holds a change |
-| 1.1 | `567fda6` | the fourth pass | lane rebuilds exactly; the top signed off in `runs/release_1_1.rst` does not rebuild, and release 1.2 builds the top with a changed repair; SIGNOFF PASS at both levels as make rebuilds them in the clean runs of `2d3b822` and `aa8ed17` |
+| 1.3 | `4eb22ec` (RTL, flow and sign-off configuration), records after it | the block-flow mend, one new layout | not signed off: SIGNOFF FAIL `brc_lane` (slack, electrical) and `brc` (levels alone), flat timing FAIL at FF (`runs/release_1_3.rst`) |
+| 1.2 | `1032897` (flow and sign-off configuration); built at `5c42b62` | release 1.1 with the acq_data ECO | signed off: the clean `make signoff THREADS=13` of commit `aa8ed17` passed all 19 steps, SIGNOFF PASS for `brc_lane`, `brc`, `brc_lane_eco` and `brc_eco` (`runs/release_1_2.rst`) |
+| 1.1 | `567fda6` | the fourth pass | SIGNOFF PASS at both levels as the clean runs of `2d3b822` and `aa8ed17` rebuilt them (`runs/release_1_1.rst`, `runs/release_1_2.rst`) |
 | 1.0 | `43b73f2` | the third pass | not signed off (`runs/release_1_0.rst`) |
 
 No release has a tag in this repository: each is named by its commit.
 
-Both releases are built from a clean checkout by one command, `make signoff
-THREADS=13`: it builds release 1.1 to GDS at both levels, runs the sign-off
-command and the own scripts on it, then builds the ECO of release 1.2 on those
-databases and runs the same on it. Steps that don't depend on each other run
-side by side (`scripts/full_signoff`; each track logs to
-`build/full_signoff`). The ECO's placement and routing sessions run on 8
-threads whatever `THREADS` says, so that it repeats exactly. On a clean clone
-of `aa8ed17` it took 2 h 57 min, the lane 1 h 37 min of it, and on one of
-`2d3b822` on the same machine 3 h 25 min; the lane alone took 3 h 6 min in
-the clean run of `d75cde8` and 1 h 33 min in the one of `1da21a1`, on other
-machines of the same kind.
-`make handoff` writes release 1.2's views; `make handoff RELEASE=1.1` those of
-release 1.1.
+`make signoff THREADS=13` builds the repository's RTL to GDS at both levels
+and runs the sign-off command and the own scripts on it, in 9 steps. Steps
+that don't depend on each other run side by side (`scripts/full_signoff`; each
+track logs to `build/full_signoff`). On a clean clone of `4eb22ec` the lane
+took 1 h 51 min and the top 34 min. Release 1.2 is built by `make signoff` at
+commit `5c42b62`, which builds release 1.1 and then its ECO in 19 steps. The
+ECO flow of release 1.2 is kept in the tree but is no part of the build or of
+CI: `eco/`, `flow/eco.mk` (which the Makefile no longer includes),
+`flow/eco/`, `signoff/brc_lane_eco.toml`, `signoff/brc_eco.toml`,
+`designs/brc_lane_eco.json`, `designs/brc_eco.json`, `scripts/eco_*` and
+their tests `tests/test_eco_scripts.py` and `tests/test_eco_drc_windows.py`.
+They run at commit `5c42b62`.
 
-**Release 1.2 from one clean run.** `make signoff THREADS=13` on a fresh
-clone of `aa8ed17` (`runs/release_1_2.rst`) passed all 19 steps in 2 h
-57 min: SIGNOFF PASS for `brc_lane` (26 passed), `brc` (28), `brc_lane_eco`
-(27) and `brc_eco` (29), and every own script at both levels of both
-releases (scan shift 10 of 10 chains, the reset simulation, flat timing in
-all four, `scripts/targets` 47 of 47, the capture report). The lane and the
-lane ECO rebuilt byte for byte, as in the three clean runs before it. The
-ECO's top stage swapped two cells to SLVT, and the ECO's goals passed with
-37 cells added and 24 removed in each lane, none moved, 62 nets rerouted,
-and at the top 2 cells resized and nothing else changed. The figures of
-release 1.2 in this README are that run's.
-
-The top does not always rebuild byte for byte. Its flow gives one of two
-tops, which part at the clock-tree stage: `optimize_mirroring` mirrors one
-of two chained clock buffers of band 3's SRAM clock in one run and the other
-in another, and everything after follows from that choice. This run built
-the top of the clean run of `d75cde8`, made on an earlier machine, byte for
-byte; the run of `2d3b822`, on the same machine as this one, built the other. The
-earlier reading, that the top depends on the machine, was wrong
-(`runs/release_1_2.rst`, Reproducibility of the top). The swap count follows
-the top (two on this one, four on the other), so commit `1032897` bounds it
-by the swap stage's own limit of 20.
-
-The RTL is the one frozen at commit `4f9db92`, with two later changes, each
-made for a report, and the ECO patch of release 1.2:
+The RTL is the one frozen at commit `4f9db92`, with these changes, each made
+for a report:
 
 | change | commit | reason |
 |---|---|---|
 | the bank assertion in `block_buffers` leaves out the edge at time 0 | `3447370` | it fired before reset had acted (`runs/signoff_logic_preview.rst`); synthesis ignores assertions |
-| the elastic buffer picks its read row by a one-hot register beside the read pointer | `52abbf8` | the pointer's fan-out to 64 rows set the lane's worst path, -57.1 ps at sign-off (`runs/signoff_first_pass.rst`); bench, equivalence and gate simulation again in every later sign-off run |
-| `end_discard` gates its output register with `acq_valid` (`eco/acq_data_zero.rtl.patch`) | release 1.2 | acq_data reads 0 while not valid |
+| the elastic buffer picks its read row by a one-hot register beside the read pointer | `52abbf8` | the pointer's fan-out to 64 rows set the lane's worst path, -57.1 ps at sign-off (`runs/signoff_first_pass.rst`) |
+| `end_discard` gates its output register with `acq_valid` | release 1.2 as an ECO patch, in `rtl/` from `4eb22ec` | `acq_data` reads 0 while not valid (`doc/interface.rst`) |
+| the framer streams a started block whole, makes a block ready only with the following marker's sample buffered, and drops a block that a gap in the words made late | `4eb22ec` | wrong blocks output as valid (`runs/release_1_3.rst`) |
 
 The floorplan fixes the die at 533.736 x 178.470 um (95,256 um2) and the lane
 at 112.536 x 129.600 um (14,585 um2); both stand as goals in the locked limits.
@@ -97,22 +73,28 @@ at 112.536 x 129.600 um (14,585 um2); both stand as goals in the locked limits.
 Placed instances: release 1.2 places 234,813 instances without fill and
 decap, four lanes of 55,031 (53,139 cells and 1,892 taps), 11,487 cells
 and 3,184 taps at the top and the 18 SRAMs, against an estimate of 133,000
-(the final DEFs of the clean run of `aa8ed17`).
-The lane is nearly twice its estimate of 30,000: each lane holds 8,673 flops,
-all of them scan flops, and the FFTs' and the correction's arithmetic maps
-to many small ASAP7 cells (48,607 cells after synthesis); the clock tree,
-hold buffers and timing repair add another 4,500. The top stays under its
-estimate of 13,000; 2,400 of its cells are hold buffers of its 20 ps margin.
+(the final DEFs of the clean run of `aa8ed17`). Release 1.3's first layout
+places 53,353 cells in each lane and 11,550 at the top (`scripts/targets` in
+the clean run of `4eb22ec`).
+The lane is nearly twice its estimate of 30,000: each lane holds 8,673 flops
+in release 1.2, all of them scan flops, and the FFTs' and the correction's
+arithmetic maps to many small ASAP7 cells (48,607 cells after synthesis in
+release 1.1, 48,947 in release 1.3); the clock tree, hold buffers and timing
+repair add another 4,500. The top stays under its estimate of 13,000; 2,400 of
+its cells are hold buffers of its 20 ps margin.
 
 ## Targets and results
 
-Figures are those of release 1.2, from the runs named, at SS (0.63 V, 100 C)
-with 5% OCV and 30 ps setup uncertainty unless stated. Sign-off and own
-script figures come from the clean `make signoff THREADS=13` run of commit
-`aa8ed17` (`runs/release_1_2.rst`), on the ECO's databases where both
-releases have the figure. Figures on paths through the SRAMs rest on
-their typical-only view and are estimates. Release 1.1's figures are in
-`runs/release_1_1.rst` and the records it names.
+Figures are those of release 1.2, the signed-off release, from the runs
+named, at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty unless
+stated. Sign-off and own script figures come from the clean `make signoff
+THREADS=13` run of commit `aa8ed17` (`runs/release_1_2.rst`), on the ECO's
+databases where both releases have the figure. Release 1.2 has the bench of
+its own commit, with eleven runs, and not the runs `meets` and the new parts
+of `faults`, which its framer fails. Figures on paths through the SRAMs rest
+on their typical-only view and are estimates. Release 1.1's figures are in
+`runs/release_1_1.rst` and the records it names, and those of release 1.3's
+first layout in `runs/release_1_3.rst`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -157,6 +139,17 @@ known (`runs/release_1_2.rst`).
 
 `signoff/pending` lists nothing. Open:
 
+- Release 1.3 is not signed off (`runs/release_1_3.rst`, First layout). Its
+  lane misses hold at FF by 15.8 ps on 9 paths from `adc_word` into elastic
+  buffer rows and slew on 11 of those rows' data pins (334.8 ps against
+  320 ps), after global route left the elastic buffer's corner with up to 397
+  tracks of overflow in a gcell. The lane must route without overflow there
+  before detailed routing, and the fix is to be judged at global route.
+- The lane's abstract step writes views without the lane's own derate, so the
+  top's hold repair stopped at +8.5 ps on paths into the band buffer SRAMs
+  that flat timing reads at -21.8 ps in shift mode at FF. Release 1.2's views
+  carried the derate (`flow/eco/abstract.tcl`); the normal abstract step must
+  do the same before the next layout of the top.
 - The top's flow gives one of two tops: its clock-tree stage's
   `optimize_mirroring` mirrors one of two chained clock buffers in one run and
   the other in another (`runs/release_1_2.rst`, Reproducibility of the top).
@@ -165,6 +158,9 @@ known (`runs/release_1_2.rst`).
 
 Weak points of release 1.2, each measured on its databases:
 
+- Its framer outputs wrong blocks as valid when a start meets a flush, and
+  after a missed fclk period or a short fclk stop; the runs `meets` and
+  `faults` of the present bench fail on it (`runs/release_1_3.rst`, Tests).
 - The top that `make signoff` builds is one of two, and its margins depend on
   which: setup +2.02 ps and hold +11.40 ps on this release's (the runs of
   `aa8ed17` and `d75cde8`), +4.37 ps and +16.15 ps on the other (the run of
@@ -193,11 +189,11 @@ Weak points of release 1.2, each measured on its databases:
   of each die are checked only where some draw took them
   (`runs/release_1_2.rst`).
 - Mutants: survivors at both levels, three of them new with the ECO, each
-  with its reason in `doc/verification.rst`.
+  with its reason in `doc/verification.rst` at commit `5c42b62`.
 - `flow/eco/abstract.tcl` stops when a view's figure without derates differs
   from its own measurement. `scripts/eco_abstract_fault` plants that fault (it
   hands the step a view that already carries the derates) and passes only if
-  the step refuses it; `make signoff` runs it after the ECO. In the clean run
+  the step refuses it; `make signoff` at `5c42b62` runs it after the ECO. In the clean run
   of `aa8ed17` it passed (236 s): the step stopped on `adc_frame` rise hold
   to `fclk` rise, 41.53 ps without derates against the view's 48.77 ps.
 
@@ -213,16 +209,17 @@ The test command, which CI runs through `.ci/run`:
     bash scripts/ci
 
 It runs the model and own checks (pytest), the bench, mutants, coverage and
-design checks of both levels, the patched bench of release 1.2 at the top, the
-lane's flow through global placement with its constraint checks, the early
-sign-off runs of both levels, the floorplan check and the scan shift
-simulation, in two tracks side by side (benches, and flow), the benches on a
+design checks of both levels, the lane's flow through global placement with
+its constraint checks, the early sign-off runs of the lane on its placed
+database and of the top on its placed database, the floorplan check and the
+scan shift simulation, in two tracks side by side (benches, and flow), the benches on a
 third of `THREADS` (default 12) and the flow on the rest. On a clean clone of
 commit 8152b45 with the machine otherwise idle it passed all 11 steps of that
 time in 14 min 15 s. On a clean clone of commit adadd70, at THREADS=4 and the
 lowest priority beside a `make signoff` run at 13 threads, it passed all 12 in
 37 min 6 s. On a clean clone of commit 2d3b822, in the same way on
-another machine of the kind, it passed all 12 in 34 min 47 s.
+another machine of the kind, it passed all 12 in 34 min 47 s. It has 11
+steps from commit `4eb22ec`, which leaves out release 1.2's patched bench.
 
 The flow is driven by make, one level at a time:
 
@@ -231,21 +228,22 @@ The flow is driven by make, one level at a time:
     make abstract LEVEL=brc_lane     # LEF and one Liberty view per corner
     make brc-synth brc-place         # the top, with the lane's views; also brc-cts, brc-grt, brc-route, brc-final
     make brc-check                   # floorplan and scan targets
-    make eco                         # release 1.2: the ECO on release 1.1's databases (eco-lane, eco-top)
-    make signoff                     # release 1.1 and its ECO to GDS, the sign-off command with --record and the own checks (hours)
-    make handoff                     # views, netlists, SPEF and SDC of both levels of release 1.2 into build/handoff (RELEASE=1.1 for 1.1)
+    make signoff                     # both levels to GDS, the sign-off command with --record and the own checks (hours)
+    make handoff                     # views, netlists, SPEF and SDC of both levels into build/handoff
     make handoff-pins handoff-capture   # pin-order tables in doc/integration.rst, runs/capture_report.rst
 
 The repair stage after routing (`make route`) swaps cells between
 threshold-voltage flavours only and leaves every wire as routed
-(`runs/lane_eco.rst`). The functional ECO of release 1.2 places and routes
-new cells instead (`runs/lane_eco_1_2.rst`). Own checks beside the flow:
-`scripts/scan_shift_check`, `scripts/reset_x_check` (with `--acq-data-zero`
-on the patched RTL), `scripts/flat_timing`, `scripts/targets`,
+(`runs/lane_eco.rst`). The functional ECO of release 1.2 placed and routed
+new cells instead (`runs/lane_eco_1_2.rst`, at commit `5c42b62`). Own checks
+beside the flow: `scripts/scan_shift_check`, `scripts/reset_x_check` (with
+`--acq-data-zero`), `scripts/flat_timing` (which reads the crossing bound of
+the lanes from `constraints/brc.func.sdc`), `scripts/targets`,
 `scripts/capture_report`, `scripts/sync_cone_check build/brc_lane/6_final.v`
 (the proof of the shift-mode hold exception at the synchronizers),
-`scripts/eco_drc_windows` (which DRC windows hold the ECO's changes, and
-which runs checked them) and `scripts/layout_picture.py` (the pictures in
+`scripts/eco_drc_windows` (which DRC windows hold release 1.2's ECO changes,
+and which runs checked them, at commit `5c42b62`) and
+`scripts/layout_picture.py` (the pictures in
 `doc/images`).
 
 Documents: `doc/specification.rst` (the design, its arithmetic, clocking and
