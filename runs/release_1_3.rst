@@ -142,8 +142,13 @@ over capacity, where the fourth pass had four gcells one track over:
    	bbox = (22.2300, 103.1700) - (22.8000, 103.7400) on Layer -
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_elastic_buffer.g_row[22].row_clk
 
-The router gave up the non-default rule on seven row clock roots and took
-detours, and the last leaf of row 22's tree reaches its flops 61.4 ps after
+The overflowing gcells lie in the clock hub of the write side. The global
+route database holds, within 5 by 7 um around (22.5, 104.5) um, 12 of the 64
+row clock gates, 20 roots and leaves of the row clock trees and the fclk
+tree's root and first branch, all BUFx12 but for the gates, beside 51 flops.
+Each row root feeds leaves spread over the whole elastic buffer, so their
+wires leave the hub together. The router gave up the non-default rule on
+seven row clock roots and took detours, and the last leaf of row 22's tree reaches its flops 61.4 ps after
 its input at FF. The data from ``adc_word[20]_reg`` takes two cells, both
 already of the slowest flavour, so the repair stage after routing, which swaps
 flavours only, had nothing left to swap (``eco: min round 1, 20 paths under
@@ -183,7 +188,8 @@ at least 364.8 ps of setup and 343.4 ps of hold left in the windows.
 Open for release 1.3
 ~~~~~~~~~~~~~~~~~~~~
 
-* The lane's write side must route without overflow before detailed routing.
+* The lane's write side must route without overflow before detailed routing,
+  with the row clock gates and roots spread out of the fclk tree's hub.
   Padding the elastic buffer's cells by one site on each side made no
   difference (global placement gave the same figures, since
   ``set_placement_padding`` is read by the detailed placer and not by global

@@ -219,7 +219,9 @@ time in 14 min 15 s. On a clean clone of commit adadd70, at THREADS=4 and the
 lowest priority beside a `make signoff` run at 13 threads, it passed all 12 in
 37 min 6 s. On a clean clone of commit 2d3b822, in the same way on
 another machine of the kind, it passed all 12 in 34 min 47 s. It has 11
-steps from commit `4eb22ec`, which leaves out release 1.2's patched bench.
+steps from commit `4eb22ec`, which leaves out release 1.2's patched bench. On
+a clean clone of commit `02ff02d`, with `HOME` empty and the machine otherwise
+idle, `.ci/run` passed all 11 in 12 min 49 s.
 
 The flow is driven by make, one level at a time:
 
