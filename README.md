@@ -150,6 +150,10 @@ known (`runs/release_1_2.rst`).
   that flat timing reads at -21.8 ps in shift mode at FF. Release 1.2's views
   carried the derate (`flow/eco/abstract.tcl`); the normal abstract step must
   do the same before the next layout of the top.
+- A second swap accepted while one is pending takes its copy of the shadow
+  enables and flips when the first applies (`rtl/cmd_decoder.sv`), where the
+  specification's Configuration outline says that a swap takes it when it is
+  accepted. One of the two must change.
 - The top's flow gives one of two tops: its clock-tree stage's
   `optimize_mirroring` mirrors one of two chained clock buffers in one run and
   the other in another (`runs/release_1_2.rst`, Reproducibility of the top).
