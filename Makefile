@@ -1,6 +1,7 @@
 LEVEL ?= brc_lane
 THREADS ?= 4
 ABSTRACT_FROM ?= 6_final
+VIEW_DERATES ?= 1
 # the stage that the final stage fills and writes out: 5_route (after the
 # repair on extracted parasitics), or 5_2_droute (the routed database as it is)
 FINAL_FROM ?= 5_route
@@ -66,7 +67,7 @@ $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE
 	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/final.tcl scripts/def_to_gds.py
 
 $(BUILD_DIR)/abstract.stamp: $(BUILD_DIR)/$(ABSTRACT_FROM).odb FORCE
-	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/abstract.tcl
+	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/abstract.tcl flow/common/abstract_derates.tcl
 
 # stages
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.stamp
@@ -110,8 +111,15 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.stamp
 $(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/abstract.stamp
 	VIEW=lef $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/7_abstract_lef.log flow/common/abstract.tcl
 
+# Each view's setup and hold figures then take the lane's own derates in a
+# second session (flow/common/abstract_derates.tcl), so that the top's repair
+# reads its inputs' hold as flat timing does. VIEW_DERATES=0 leaves them out,
+# for CI's views of the placed lane, which feed only the top's early run.
 $(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/abstract.stamp
 	VIEW=$* $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/7_abstract_$*.log flow/common/abstract.tcl
+	if [ "$(VIEW_DERATES)" != 0 ]; then \
+	  VIEW=$* $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/7_abstract_derates_$*.log flow/common/abstract_derates.tcl; \
+	fi
 
 ci-flow:
 	$(MAKE) LEVEL=brc_lane gplace

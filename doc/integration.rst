@@ -285,6 +285,11 @@ the BUFx16f root buffer.
   core_clk pin, with the same number of BUFx12f buffers spaced evenly on
   each branch (4 at 60 um a stage). The nearer lanes 1 and 2 get delay cells
   ahead of their branch until their pins are within 12 ps of the outer lanes.
+  The lane's scan_clk pin stands 0.96 um west of its core_clk pin and takes
+  the same branch end: the top feeds its muxed clock to both pins, and the
+  lane's own muxes pick core_clk in mode func and scan_clk in mode shift. A
+  lane's registers are so clocked in shift mode as its views' core_clk arcs
+  give, and the lane's scan_clk has no port buffer, as core_clk has none.
 - Register trees: the top's registers are split into ten groups, each with
   a tree of its own under a tap of one shared delay chain, and each tap is
   trimmed until its group sits 20 ps (within 15 ps) after the lanes' latest
@@ -309,8 +314,12 @@ clock wire parasitics are those of M5.
 In the lane, the tree builder builds both trees behind their clock muxes,
 which are AO22x2 cells. The adc receiver's 42 capture flops hang on one
 BUFx12f at the root of the adc tree, which keeps their insertion under the
-fclk budget, and the rest of the fclk domain (the elastic buffer) sits about
-130 ps later.
+fclk budget. Each of the elastic buffer's 64 row clock gates is cloned ahead
+of the tree, one gate for the row's flops in each quadrant of the buffer,
+because the placer keeps the flops of one bit together and every row then
+spans the whole buffer: with one gate a row, the gates and their trees' first
+buffers stacked up at one point and global route overflowed there
+(``runs/release_1_3.rst``).
 
 Port budgets
 ------------

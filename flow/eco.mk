@@ -80,14 +80,14 @@ $(ECO_LANE)/6_final.odb: $(ECO_LANE)/final.stamp
 	$(ECO_LANE_ENV) FINAL_FROM=5_route $(OPENROAD_RUN) -log $(ECO_LANE)/logs/6_final.log flow/common/final.tcl
 
 $(ECO_LANE)/abstract.stamp: $(ECO_LANE)/6_final.odb FORCE
-	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/abstract.tcl flow/eco/abstract.tcl
+	@scripts/content_stamp $@ $< $(OPEN) $(SDC_FILES) flow/common/abstract.tcl flow/common/abstract_derates.tcl
 
 $(ECO_LANE)/brc_lane.lef: $(ECO_LANE)/abstract.stamp
 	$(ECO_LANE_ENV) ABSTRACT_FROM=6_final VIEW=lef $(OPENROAD_RUN) -log $(ECO_LANE)/logs/7_abstract_lef.log flow/common/abstract.tcl
 
 $(ECO_LANE)/brc_lane_%.lib: $(ECO_LANE)/abstract.stamp
 	$(ECO_LANE_ENV) ABSTRACT_FROM=6_final VIEW=$* $(OPENROAD_RUN) -log $(ECO_LANE)/logs/7_abstract_$*.log flow/common/abstract.tcl
-	$(ECO_LANE_ENV) ABSTRACT_FROM=6_final VIEW=$* $(OPENROAD_RUN) -log $(ECO_LANE)/logs/7_abstract_derates_$*.log flow/eco/abstract.tcl
+	$(ECO_LANE_ENV) ABSTRACT_FROM=6_final VIEW=$* $(OPENROAD_RUN) -log $(ECO_LANE)/logs/7_abstract_derates_$*.log flow/common/abstract_derates.tcl
 
 $(ECO_LANE)/reports/eco_changes.tsv: $(ECO_LANE)/6_final.odb flow/eco/changes.tcl
 	$(ECO_LANE_ENV) $(OPENROAD_RUN) -log $(ECO_LANE)/logs/eco_changes.log flow/eco/changes.tcl

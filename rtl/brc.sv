@@ -37,7 +37,10 @@ module brc (
 );
 
   // clock and reset
-  // the lanes take the muxed clock too, so their views see scan_clk on core_clk in shift mode
+  // The lanes take the muxed clock on core_clk and on scan_clk, so that in
+  // shift mode their registers see scan_clk through the same trunk as the
+  // core_clk arcs of their timing views, and in functional mode their own
+  // muxes deselect the copy on scan_clk.
   logic clk;
   logic core_srst_n;
 
@@ -84,7 +87,7 @@ module brc (
   brc_lane u_lane0 (
     .core_clk    (clk),
     .fclk        (fclk0),
-    .scan_clk    (scan_clk),
+    .scan_clk    (clk),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[1:0]),
@@ -124,7 +127,7 @@ module brc (
   brc_lane u_lane1 (
     .core_clk    (clk),
     .fclk        (fclk1),
-    .scan_clk    (scan_clk),
+    .scan_clk    (clk),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[3:2]),
@@ -164,7 +167,7 @@ module brc (
   brc_lane u_lane2 (
     .core_clk    (clk),
     .fclk        (fclk2),
-    .scan_clk    (scan_clk),
+    .scan_clk    (clk),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[5:4]),
@@ -204,7 +207,7 @@ module brc (
   brc_lane u_lane3 (
     .core_clk    (clk),
     .fclk        (fclk3),
-    .scan_clk    (scan_clk),
+    .scan_clk    (clk),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[7:6]),

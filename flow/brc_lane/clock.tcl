@@ -3,6 +3,87 @@ foreach mux {u_core_clock_mux.u_mux u_adc_clock_mux.u_mux} {
   replace_cell $mux AO22x2_ASAP7_75t_SL
 }
 
+# The elastic buffer's 64 row clock gates drive 42 flops each, one for every
+# bit of the word. The placer keeps the flops of one bit together, beside the
+# write word and the read multiplexer, so every row spans the whole buffer and
+# all 64 rows share one centroid. Built from one gate a row, the tree put the
+# 64 gates, their 64 root buffers and the fclk tree's first branch within
+# 5 by 7 um there, and global route overflowed by up to 397 tracks over them
+# (runs/release_1_3.rst). Each row gate is therefore cloned, one gate for the
+# row's flops in each quadrant of the buffer, and placed at their centroid,
+# where the tree builder would move it: the same enable, test enable and
+# clock, only a shorter gated net.
+proc split_row_gates {} {
+  set block [ord::get_db_block]
+  set rows {}
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_elastic_buffer\.g_row\\?\[(\d+)\\?\]\.stored\\?\[\d+\\?\]_reg$} [$inst getName] -> row]} {
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict lappend rows $row [list $inst $x $y]
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[dict size $rows] != 64 || [llength $xs] != 64 * 42} {
+    error "clock: [dict size $rows] rows and [llength $xs] row flops found, 64 and [expr {64 * 42}] expected"
+  }
+  set middle_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set middle_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  set gates 0
+  dict for {row flops} $rows {
+    set quadrants {}
+    foreach flop $flops {
+      lassign $flop inst x y
+      dict lappend quadrants [expr {($x >= $middle_x) + 2 * ($y >= $middle_y)}] $flop
+    }
+    set gate [$block findInst "u_elastic_buffer.g_row\\\[$row\\\].u_row_gate.u_icg"]
+    if {$gate eq "NULL"} {
+      error "clock: no clock gate for row $row"
+    }
+    set first 1
+    foreach quadrant [lsort -integer [dict keys $quadrants]] {
+      set members [dict get $quadrants $quadrant]
+      if {$first} {
+        set clone $gate
+        set first 0
+      } else {
+        set name "u_elastic_buffer.g_row\\\[$row\\\].u_row_gate.u_icg_q$quadrant"
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin [$gate getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            [$clone findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+          }
+        }
+        set net [odb::dbNet_create $block "u_elastic_buffer.g_row\\\[$row\\\].row_clk_q$quadrant"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach member $members {
+          set pin [[lindex $member 0] findITerm CLK]
+          $pin disconnect
+          $pin connect $net
+        }
+      }
+      set x 0
+      set y 0
+      foreach member $members {
+        incr x [lindex $member 1]
+        incr y [lindex $member 2]
+      }
+      set count [llength $members]
+      $clone setLocation [expr {$x / $count}] [expr {$y / $count}]
+      $clone setPlacementStatus PLACED
+      incr gates
+    }
+  }
+  puts "clock: $gates row clock gates for 64 rows"
+}
+split_row_gates
+detailed_placement
+
 # SLVT buffers, to bring the insertion delay toward 300 ps; no dummy loads,
 # which held 85 um2 and left the latency range as it was (152.7 to 322.1 ps
 # with them, 150.9 to 320.5 ps without, runs/lane_utilization_attempt2.rst)

@@ -12,6 +12,11 @@ set supply_pin_layer M6
 set clock_wire_layer M5
 
 # placement and repair
+# scan_clk reaches the clock muxes without a port buffer, as core_clk and fclk
+# do. The top drives it from the trunk end that drives core_clk, so that in
+# shift mode the lane's registers are clocked as its views' core_clk arcs
+# give; a port buffer on it took 44 ps at FF (runs/release_1_3.rst).
+set unbuffered_ports {scan_clk}
 # the placer's target density is the floorplan's utilization and this margin
 set place_density_margin 0.03
 set hold_margin 10
@@ -36,3 +41,9 @@ set downsize_slew 250
 # test inputs are shift-mode or constant nets, timed by the flat shift run
 set view_input_slew 50
 set view_slew_exempt {test_mode scan_en scan_in*}
+
+# global route: a second repair pass on the routes of the first. The first
+# pass's incremental route detoured some of the read multiplexer's nets
+# through the elastic buffer, and the stage ended 180 ps short at SS, where a
+# second pass ended within 0.2 ps (runs/release_1_3.rst).
+set global_route_repair_passes 2

@@ -89,10 +89,12 @@ set setup_swaps [flavour_rounds max $setup_target $faster slack_min 15.0]
 
 # Paths into a hardened partition's inputs (a block that is not one of the
 # level's SRAMs) keep partition_input_margin of setup. The partition's views
-# hold single setup figures without its internal on-chip-variation derates,
-# and flat timing of the fourth pass's top read the table select into lane 3's
-# coef_data 16 to 17 ps worse than the top on the views (runs/top_fourth_pass.rst).
-set partition_input_margin 20.0
+# carry its own derates (flow/common/abstract_derates.tcl); without them, flat
+# timing of the fourth pass's top read the table select into lane 3's
+# coef_data 16 to 17 ps worse than the top on the views, and 20 ps were kept
+# here (runs/top_fourth_pass.rst). The figures are still single values at one
+# input slew, so some margin stays.
+set partition_input_margin 8.0
 set sram_masters [expr {[info exists srams] ? $srams : {}}]
 set partition_inputs {}
 foreach inst [[ord::get_db_block] getInsts] {
