@@ -315,11 +315,11 @@ In the lane, the tree builder builds both trees behind their clock muxes,
 which are AO22x2 cells. The adc receiver's 42 capture flops hang on one
 BUFx12f at the root of the adc tree, which keeps their insertion under the
 fclk budget. Each of the elastic buffer's 64 row clock gates is cloned ahead
-of the tree, one gate for the row's flops in each quadrant of the buffer,
-because the placer keeps the flops of one bit together and every row then
-spans the whole buffer: with one gate a row, the gates and their trees' first
-buffers stacked up at one point and global route overflowed there
-(``runs/release_1_3.rst``).
+of the tree, one ICGx3 for the row's flops in each quadrant of the buffer,
+which drives its 3 to 20 flops without a tree below it. The placer keeps the
+flops of one bit together, so every row spans the whole buffer: with one gate
+a row, the gates and their trees' first buffers stacked up at one point and
+global route overflowed there (``runs/release_1_3.rst``).
 
 Port budgets
 ------------

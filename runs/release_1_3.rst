@@ -152,7 +152,8 @@ seven row clock roots and took detours, and the last leaf of row 22's tree reach
 its input at FF. The data from ``adc_word[20]_reg`` takes two cells, both
 already of the slowest flavour, so the repair stage after routing, which swaps
 flavours only, had nothing left to swap (``eco: min round 1, 20 paths under
-5.0 ps, 0 cells swapped``). The placement stage's timing-driven rounds and
+5.0 ps, 0 cells swapped``).
+
 The lane's stages and settings are those of release 1.1. What changed under
 them is the netlist (48,947 cells after synthesis, 103 more than release 1.2's
 lane), and with it the placement.
@@ -173,17 +174,87 @@ does not see, in shift mode at FF:
    shift  FF      744.1      0.0  0        -21.8     -2111.9  314      annotated   FAIL
    Startpoint: u_lane0/bin_data[4]_reg ... Endpoint: u_buffers.u_band0_ping_a.u_macro   -21.75 slack (VIOLATED)
 
-The lane's views leave out its own derate and read hold into the top up to
-21.5 ps too good (``runs/view_derates.rst``). Release 1.2's top was timed on
-views with the derate, which ``flow/eco/abstract.tcl`` added, and the normal
-abstract step does not add it, so the top's hold repair stopped at +8.5 ps on
-views that are 30 ps short of the flat figure on these paths.
+The paths start in the lanes, whose registers in shift mode take scan_clk
+through the lane's ``scan_clk`` pin, while the lane's views carry only
+``core_clk`` arcs, which the top drives from its trunk. A flat session at FF
+with the expanded clock path (``report_checks -format full_clock_expanded`` on
+``wd_in[4]`` of band 0's ping SRAM) gave the cause:
+
+==================================================== ============ ============
+point (shift, FF)                                    flat         top on views
+==================================================== ============ ============
+lane 0's clock pin                                   67.8 ps      138.8 ps
+                                                     (scan_clk,   (core_clk,
+                                                     top's scan   trunk end)
+                                                     net buffers)
+lane port buffer on scan_clk (``input198``, BUFx2 L) 43.9 ps      none
+lane's ``bin_data`` output                           331.7 ps     363.8 ps
+==================================================== ============ ============
+
+The lanes' outputs came 32 ps earlier than the views give, since the top's
+scan_clk reached the lanes' ``scan_clk`` pins through repair buffers and not
+through the trunk. The top's repair had left +8.5 ps on the views. An earlier
+reading of this record put the miss on the views' missing derate: the derate
+step changes only the figures at the lane's inputs, and these paths leave the
+lane.
 
 The own targets pass (``scripts/targets``, 47 of 47): lane utilization 57.6%,
 SLVT share 17.5% (lane) and 15.0% (top), core_clk insertion 519.5 ps at SS and
 333.1 ps at FF, skew 74.1 ps on the chip and 40.6 ps in each lane at SS.
 Capture spreads at most 23.8 ps from its band's median (band 1 at SS), with
 at least 364.8 ps of setup and 343.4 ps of hold left in the windows.
+
+Changes for the second layout
+-----------------------------
+
+Row clock gates. The placer keeps the 64 flops of one bit of the elastic
+buffer together, beside the write word and the read multiplexer, so each
+row's 42 flops spread over the whole buffer (about 30 by 40 um) and all 64
+rows share one centroid near (20, 100) um. The tree builder moves a clock gate
+to the middle of its net and put each row's root buffer beside it, so the
+gates and roots of all rows met there. ``flow/brc_lane/clock.tcl`` now clones
+each row gate ahead of the tree, one gate for the row's flops in each quadrant
+of the buffer (split at the median flop position), with the same clock,
+enable and test enable: 256 gates of 3 to 20 flops each. Trials on the first
+layout's placed lane (``3_place.odb`` of the clean run of ``4eb22ec``, the
+trial scripts as committed here):
+
+========================================= =================== ================== ==================
+figure at global route                    first layout        cloned gates       cloned gates,
+                                                                                 two repair passes
+========================================= =================== ================== ==================
+gcells over capacity, first route         14, up to 397       10, by 1 track     (same route)
+                                          tracks over
+setup WNS after the stage, worst corner   -15.64 ps           -180.77 ps         -0.19 ps
+hold WNS after the stage, worst corner    -33.99 ps           -17.56 ps          +10.07 ps
+threads                                   13                  8                  7
+========================================= =================== ================== ==================
+
+With cloned gates, the repair reached +0.005 ps before its incremental route,
+which then detoured a few of the read multiplexer's nets through the buffer:
+the AND5 at (28.2, 121.0) um reached its load at (27.6, 104.5) um through 76
+route guides, and the path from ``read_select[7]_reg`` ended 180.8 ps short.
+The lane's global-route stage now runs a second repair pass on the routes of
+the first (``global_route_repair_passes`` in ``flow/brc_lane/setup.tcl``). A
+third trial placed the cloned gates on a grid over each quadrant; the tree
+builder moved them to the middle of their nets again, so it was dropped. The
+trials stopped at global route.
+
+Scan clock of the lanes. ``rtl/brc.sv`` now feeds the top's muxed clock to
+each lane's ``scan_clk`` as to its ``core_clk``. In mode func the lane's
+muxes pick ``core_clk``, and in mode shift ``scan_clk``, which is then the
+top's scan_clk through the same trunk as the views' ``core_clk`` arcs assume.
+``flow/brc/clock.tcl`` connects both pins to the same trunk end; the lane's
+``scan_clk`` pin stands 0.96 um west of ``core_clk`` and has no port buffer
+(``unbuffered_ports``), as ``core_clk`` has none.
+
+Views. The lane's Liberty views take the lane's own derates on their setup
+and hold figures in a second session a corner
+(``flow/common/abstract_derates.tcl``, the step that release 1.2's ECO used),
+so that the top's repair reads its paths into the lanes as flat timing does.
+The top's repair keeps 8 ps of setup into the lanes' inputs, where it kept
+20 ps on views without the derate. CI's views of the placed lane leave the
+derate out (``VIEW_DERATES=0``); they feed only the top's early sign-off.
 
 Open for release 1.3
 ~~~~~~~~~~~~~~~~~~~~

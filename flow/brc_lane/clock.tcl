@@ -6,13 +6,15 @@ foreach mux {u_core_clock_mux.u_mux u_adc_clock_mux.u_mux} {
 # The elastic buffer's 64 row clock gates drive 42 flops each, one for every
 # bit of the word. The placer keeps the flops of one bit together, beside the
 # write word and the read multiplexer, so every row spans the whole buffer and
-# all 64 rows share one centroid. Built from one gate a row, the tree put the
-# 64 gates, their 64 root buffers and the fclk tree's first branch within
-# 5 by 7 um there, and global route overflowed by up to 397 tracks over them
-# (runs/release_1_3.rst). Each row gate is therefore cloned, one gate for the
-# row's flops in each quadrant of the buffer, and placed at their centroid,
-# where the tree builder would move it: the same enable, test enable and
-# clock, only a shorter gated net.
+# all 64 rows share one centroid. Built from one gate a row, the tree moved the
+# 64 gates there and put their 64 root buffers beside them with the fclk
+# tree's first branch, and global route overflowed by up to 397 tracks over
+# them (runs/release_1_3.rst). Each row gate is therefore cloned, one gate for
+# the row's flops in each quadrant of the buffer, with the same enable, test
+# enable and clock, and placed at their centroid. The clones are ICGx3 and
+# drive their 3 to 20 flops without a tree of their own: built below each
+# clone, the trees added a root and two leaves to each, 765 BUFx12 and 1.2
+# points of the lane's utilization.
 proc split_row_gates {} {
   set block [ord::get_db_block]
   set rows {}
@@ -76,13 +78,18 @@ proc split_row_gates {} {
       set count [llength $members]
       $clone setLocation [expr {$x / $count}] [expr {$y / $count}]
       $clone setPlacementStatus PLACED
+      $clone swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+      lappend ::row_clock_nets [[$clone findITerm GCLK] getNet]
       incr gates
     }
   }
   puts "clock: $gates row clock gates for 64 rows"
 }
+set row_clock_nets {}
 split_row_gates
 detailed_placement
+# the tree builder leaves the gated row nets as they are
+set_cts_config -skip_nets [join [lmap net $row_clock_nets {$net getName}] " "]
 
 # SLVT buffers, to bring the insertion delay toward 300 ps; no dummy loads,
 # which held 85 um2 and left the latency range as it was (152.7 to 322.1 ps
