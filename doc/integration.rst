@@ -285,11 +285,6 @@ the BUFx16f root buffer.
   core_clk pin, with the same number of BUFx12f buffers spaced evenly on
   each branch (4 at 60 um a stage). The nearer lanes 1 and 2 get delay cells
   ahead of their branch until their pins are within 12 ps of the outer lanes.
-  The lane's scan_clk pin stands 0.96 um west of its core_clk pin and takes
-  the same branch end: the top feeds its muxed clock to both pins, and the
-  lane's own muxes pick core_clk in mode func and scan_clk in mode shift. A
-  lane's registers are so clocked in shift mode as its views' core_clk arcs
-  give, and the lane's scan_clk has no port buffer, as core_clk has none.
 - Register trees: the top's registers are split into ten groups, each with
   a tree of its own under a tap of one shared delay chain, and each tap is
   trimmed until its group sits 20 ps (within 15 ps) after the lanes' latest

@@ -37,10 +37,7 @@ module brc (
 );
 
   // clock and reset
-  // The lanes take the muxed clock on core_clk and on scan_clk, so that in
-  // shift mode their registers see scan_clk through the same trunk as the
-  // core_clk arcs of their timing views, and in functional mode their own
-  // muxes deselect the copy on scan_clk.
+  // the lanes take the muxed clock too, so their views see scan_clk on core_clk in shift mode
   logic clk;
   logic core_srst_n;
 
@@ -87,7 +84,7 @@ module brc (
   brc_lane u_lane0 (
     .core_clk    (clk),
     .fclk        (fclk0),
-    .scan_clk    (clk),
+    .scan_clk    (scan_clk),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[1:0]),
@@ -127,7 +124,7 @@ module brc (
   brc_lane u_lane1 (
     .core_clk    (clk),
     .fclk        (fclk1),
-    .scan_clk    (clk),
+    .scan_clk    (scan_clk),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[3:2]),
@@ -167,7 +164,7 @@ module brc (
   brc_lane u_lane2 (
     .core_clk    (clk),
     .fclk        (fclk2),
-    .scan_clk    (clk),
+    .scan_clk    (scan_clk),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[5:4]),
@@ -207,7 +204,7 @@ module brc (
   brc_lane u_lane3 (
     .core_clk    (clk),
     .fclk        (fclk3),
-    .scan_clk    (clk),
+    .scan_clk    (scan_clk),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[7:6]),

@@ -215,38 +215,55 @@ to the middle of its net and put each row's root buffer beside it, so the
 gates and roots of all rows met there. ``flow/brc_lane/clock.tcl`` now clones
 each row gate ahead of the tree, one gate for the row's flops in each quadrant
 of the buffer (split at the median flop position), with the same clock,
-enable and test enable: 256 gates of 3 to 20 flops each. Trials on the first
-layout's placed lane (``3_place.odb`` of the clean run of ``4eb22ec``, the
-trial scripts as committed here):
+enable and test enable: 255 gates of 3 to 20 flops (one row has no flop in one
+quadrant). The clones are ICGx3 and the tree builder skips their nets
+(``set_cts_config -skip_nets``), so each drives its flops directly.
 
-========================================= =================== ================== ==================
-figure at global route                    first layout        cloned gates       cloned gates,
-                                                                                 two repair passes
-========================================= =================== ================== ==================
-gcells over capacity, first route         14, up to 397       10, by 1 track     (same route)
-                                          tracks over
-setup WNS after the stage, worst corner   -15.64 ps           -180.77 ps         -0.19 ps
-hold WNS after the stage, worst corner    -33.99 ps           -17.56 ps          +10.07 ps
-threads                                   13                  8                  7
-========================================= =================== ================== ==================
+Trials, each from a placed lane and stopped at global route (A and B from
+the first layout's ``3_place.odb``, C and D from the placed lane of commit
+``51d27fd``, which differs only by the lane's ``scan_clk`` pin). Utilization
+counts the taps; BUFx12 is the count after the clock-tree stage.
 
-With cloned gates, the repair reached +0.005 ps before its incremental route,
-which then detoured a few of the read multiplexer's nets through the buffer:
-the AND5 at (28.2, 121.0) um reached its load at (27.6, 104.5) um through 76
-route guides, and the path from ``read_select[7]_reg`` ended 180.8 ps short.
-The lane's global-route stage now runs a second repair pass on the routes of
-the first (``global_route_repair_passes`` in ``flow/brc_lane/setup.tcl``). A
-third trial placed the cloned gates on a grid over each quadrant; the tree
-builder moved them to the middle of their nets again, so it was dropped. The
-trials stopped at global route.
+======================================== ======= ============== ========== ========== ====== ======
+lane (repair passes at global route)     threads gcells over    setup WNS  hold WNS   util.  BUFx12
+======================================== ======= ============== ========== ========== ====== ======
+first layout, one gate a row             13      14, up to 397  -15.64 ps  -33.99 ps  57.6%  935
+A: clones with trees, one pass           8       10, by 1       -180.77 ps -17.56 ps  58.9%  --
+B: A's tree stage, two passes            7       as A           -0.19 ps   +10.07 ps  --     --
+C: clones with trees, two passes         13      7, by 1        -0.98 ps   +7.34 ps   59.2%  1,398
+D: ICGx3 clones, no trees, two passes    5       none           -0.12 ps   +10.01 ps  57.8%  632
+======================================== ======= ============== ========== ========== ====== ======
 
-Scan clock of the lanes. ``rtl/brc.sv`` now feeds the top's muxed clock to
-each lane's ``scan_clk`` as to its ``core_clk``. In mode func the lane's
-muxes pick ``core_clk``, and in mode shift ``scan_clk``, which is then the
-top's scan_clk through the same trunk as the views' ``core_clk`` arcs assume.
-``flow/brc/clock.tcl`` connects both pins to the same trunk end; the lane's
-``scan_clk`` pin stands 0.96 um west of ``core_clk`` and has no port buffer
-(``unbuffered_ports``), as ``core_clk`` has none.
+C is the clean run of ``51d27fd`` up to global route; -- marks a figure that
+was not kept. WNS figures are the stage reports' worst over the corners
+loaded (SS and FF) after the stage. With cloned gates, A's
+repair reached +0.005 ps before its incremental route, which then detoured a
+few of the read multiplexer's nets through the buffer: the AND5 at
+(28.2, 121.0) um reached its load at (27.6, 104.5) um through 76 route guides,
+and the path from ``read_select[7]_reg`` ended 180.8 ps short. The lane's
+global-route stage now runs a second repair pass on the routes of the first
+(``global_route_repair_passes`` in ``flow/brc_lane/setup.tcl``). C showed the
+trees below the clones: the tree builder gave each clone a root and two
+leaves, however few its flops, and the lane went over its 58% target, so the
+clean run of ``51d27fd`` was stopped in detailed routing and D's settings were
+committed as ``2665d82``. A trial that placed the clones on a grid over each
+quadrant was dropped: the tree builder moved them to the middle of their nets
+again. In D, at TT on placement parasitics, the row flops' clock arrives at
+187.5 ps, after the ``adc_word`` registers at 162.9 ps, and the hold of
+``adc_word[20]_reg`` into row 22 has 45.3 ps.
+
+Scan clock of the lanes (tried in the second layout and taken out after it).
+Commits ``51d27fd`` and ``2665d82`` fed the top's muxed clock to each lane's
+``scan_clk`` as to its ``core_clk``, from the same trunk end, with the lane's
+``scan_clk`` pin beside ``core_clk`` and without a port buffer, so that in
+shift mode the lanes' registers are clocked as the views' ``core_clk`` arcs
+give. The second layout's flat timing met shift-mode hold with it (below), but
+sign-off of the lane failed on it: the lane is tested where it stands in the
+top's bench, which then ran its ``scan_clk`` at 0.941 ns against the 10 ns of
+``design.json`` (bench, power, ir), and ``electrical`` found ``scan_clk``
+without a port buffer. The commit after this run takes the change out of
+``rtl/brc.sv`` and the flow again, and the shift-mode hold into the band
+buffer SRAMs is open once more.
 
 Views. The lane's Liberty views take the lane's own derates on their setup
 and hold figures in a second session a corner
@@ -256,17 +273,68 @@ The top's repair keeps 8 ps of setup into the lanes' inputs, where it kept
 20 ps on views without the derate. CI's views of the placed lane leave the
 derate out (``VIEW_DERATES=0``); they feed only the top's early sign-off.
 
+Second layout, clean run of 2665d82
+-----------------------------------
+
+``make signoff THREADS=13`` ran on a fresh clone of commit ``2665d82`` in a
+folder of its own, from 11:03 to 13:02 UTC, on the machine of the first
+layout. Nothing else ran beside it.
+
+==================== ======== ===============================================================
+step                 time     result
+==================== ======== ===============================================================
+build_brc_lane       3,990 s  ok
+signoff_brc_lane     514 s    SIGNOFF FAIL brc_lane: 20 passed; failed: bench, power, ir,
+                              slack, clocks, electrical
+build_brc            1,829 s  ok
+signoff_brc          753 s    SIGNOFF FAIL brc: 26 passed; failed: ir, levels
+scan_shift           21 s     cannot run: no model of ICGx3_ASAP7_75t_R for Verilator
+reset_x              3 s      ok
+flat_timing          144 s    FAIL in func SS (setup, -1.1 ps, 4 endpoints)
+targets              135 s    5 passed, 0 missed, 3 not measured: no core_clk arrival at
+                              ``u_lane0/adc_word[0]_reg/CLK`` in the flat session
+capture              262 s    cannot run, for the same reason
+==================== ======== ===============================================================
+
+What the changes gained, against the first layout:
+
+* The lane routed without overflow and met hold at every corner (+3.9 ps at
+  FF, where the first layout had -15.8 ps), and every pin met the 320 ps slew
+  limit at SS. Flat timing met hold everywhere: func FF +6.0 ps
+  (-16.1 ps before), shift FF +7.3 ps (-21.8 ps before).
+* The lane's utilization at global route was 57.8% with taps (first layout
+  57.6%, target at most 58%).
+
+What failed:
+
+* ``clocks``: the clock slew at TT on 305 row flops' clock pins, worst
+  81.68 ps on ``g_row[1].stored[33]_reg/CLK`` against 60 ps. An ICGx3 that
+  drives up to 20 flops without a tree is too weak for the clock slew limit;
+  the trial D above judged slew at SS only, against 320 ps.
+* ``slack``: lane setup at SS -1.09 ps on one endpoint
+  (``u_ifft.twiddle_a[24]_reg`` to ``u_ifft.u_twiddle_a.im_sum_q[14]_reg``),
+  and flat func SS setup -1.1 ps on 4 endpoints.
+* ``bench``, ``power``, ``ir``, ``electrical`` of the lane: the scan clock
+  change above.
+* ``ir`` of the top: VSS drop 1.62% against 1.5%, at ``core_sram_coef_2``
+  (257.04, 104.22) um; the first layout passed.
+* ``levels`` of the top: the lane's FAIL. The top's own slack passed (setup
+  +2.26 ps, hold +11.95 ps).
+* ``scan_shift``: the scan simulation has no model of the ICGx3 clones.
+* ``targets`` and ``capture``: the flat session found no core_clk arrival
+  at a lane's ``adc_word`` registers, which are on fclk; not read further in
+  this run.
+
 Open for release 1.3
 ~~~~~~~~~~~~~~~~~~~~
 
-* The lane's write side must route without overflow before detailed routing,
-  with the row clock gates and roots spread out of the fclk tree's hub.
-  Padding the elastic buffer's cells by one site on each side made no
-  difference (global placement gave the same figures, since
-  ``set_placement_padding`` is read by the detailed placer and not by global
-  placement), and the trial was stopped in global route, whose repair had
-  started from the same worst path as this run's. A fix is to be judged at global route.
-* The abstract step must write views with the lane's derate, as
-  ``flow/eco/abstract.tcl`` did, so that the top's hold repair sees the lane's
-  inputs as flat timing does.
+* The row clock clones must meet the 60 ps clock slew at TT: a larger gate,
+  or a small tree below each clone with a cap on the buffers, judged at the
+  clock-tree stage at TT.
+* The scan simulation needs a model of the clone's cell.
+* Shift-mode hold from the lanes into the band buffer SRAMs (-21.8 ps flat
+  in the first layout) is open again without the scan clock change; a mend
+  must keep the lane's scan_clk at its own 10 ns in the bench and its port
+  buffer, for example by the top's repair reading the lanes' shift launch.
+* The top's VSS drop at the coefficient tables' clock branch.
 * Then one clean ``make signoff`` of both levels.

@@ -72,7 +72,6 @@ if {[llength $buffers] > 0} {
 # lanes' internal latency, so that top and lane registers see one clock.
 foreach lane $lanes {
   [[$block findInst $lane] findITerm core_clk] disconnect
-  [[$block findInst $lane] findITerm scan_clk] disconnect
 }
 
 # The lockup latches behind the lanes' scan outputs are clocked from their
@@ -250,11 +249,7 @@ foreach lane $lanes {
   set start_location [offset $root_location [expr {$side * 4.0}] 0]
   set start [new_buffer core_trunk_${lane}_start $trunk_buffer $root_net $start_location]
   set path [list $start_location [list [lindex $pin_location 0] [lindex $start_location 1]] $pin_location]
-  set lane_net [branch core_trunk_$lane $start $path $stages]
-  $pin connect $lane_net
-  # the lane's scan_clk pin stands beside its core_clk pin and takes the same
-  # branch end, so its shift-mode registers are clocked as the views assume
-  [[$block findInst $lane] findITerm scan_clk] connect $lane_net
+  $pin connect [branch core_trunk_$lane $start $path $stages]
 
   # the lockup latches' buffer hangs on the stage of the branch nearest to them
   if {[dict exists $lockups $lane]} {

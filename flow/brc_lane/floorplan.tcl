@@ -45,12 +45,10 @@ place_row $exchange_pins [expr {$die_width * 3 / 4}] 0.144
 # core_clk at the middle of the north edge, the other pins along it
 set middle [expr {0.012 + 0.048 * round(($die_width / 2 - 0.012) / 0.048)}]
 place_pin -pin_name core_clk -layer M5 -location [list $middle $die_height] -pin_size {0.024 0.24}
-# scan_clk beside it: the top drives both from one branch end of its trunk
-place_pin -pin_name scan_clk -layer M5 -location [list [expr {$middle - 0.96}] $die_height] -pin_size {0.024 0.24}
 set north_pins {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
-  if {$name ni $adc_pins && $name ni $exchange_pins && $name ni {core_clk scan_clk}} {
+  if {$name ni $adc_pins && $name ni $exchange_pins && $name ne "core_clk"} {
     lappend north_pins $name
   }
 }

@@ -12,11 +12,6 @@ set supply_pin_layer M6
 set clock_wire_layer M5
 
 # placement and repair
-# scan_clk reaches the clock muxes without a port buffer, as core_clk and fclk
-# do. The top drives it from the trunk end that drives core_clk, so that in
-# shift mode the lane's registers are clocked as its views' core_clk arcs
-# give; a port buffer on it took 44 ps at FF (runs/release_1_3.rst).
-set unbuffered_ports {scan_clk}
 # the placer's target density is the floorplan's utilization and this margin
 set place_density_margin 0.03
 set hold_margin 10

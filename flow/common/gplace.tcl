@@ -3,10 +3,6 @@ source flow/common/open.tcl
 open_stage 2_floorplan
 set_dont_use $dont_use
 
-# ports that a level keeps free of port buffers (unbuffered_ports)
-if {[info exists unbuffered_ports]} {
-  set_dont_touch [get_nets $unbuffered_ports]
-}
 buffer_ports
 
 # a level may set keep_resize_below_overflow (0: keep none of the timing-driven rounds' buffering)

@@ -25,19 +25,20 @@ a band leaving by a swap, in the cycle of the start decision), a block cut by
 a missed fclk period, and a block delayed by an fclk stop shorter than the
 down limit (`runs/release_1_3.rst`, `doc/specification.rst`, Framing). It is
 one new layout of both levels, from RTL that also holds release 1.2's
-`acq_data` change. Its first clean `make signoff THREADS=13`, of commit
-`4eb22ec`, built both levels to GDS and passed every check of the function
-group at both (the bench with its new runs, gate simulation, coverage,
-equivalence, mutants). The lane misses hold at FF by 15.8 ps on 9 elastic
-buffer write paths and slew on 11 of their pins, after global route left the
-elastic buffer's corner far over capacity, and flat timing misses hold in
-shift mode at FF by 21.8 ps on the lanes' paths into the band buffer SRAMs,
-which the top's sign-off on the lane's views does not see. Both are open
-items below.
+`acq_data` change. Two clean `make signoff THREADS=13` runs built it
+(`runs/release_1_3.rst`). The first, of `4eb22ec`, passed every function
+check at both levels and failed the lane's hold and slew on the elastic
+buffer's write side, where global route overflowed, and flat shift-mode hold
+into the band buffer SRAMs. The second, of `2665d82`, with the row clock gates
+cloned by quadrant, routed the lane without overflow and met hold everywhere,
+flat timing included, but failed the lane's clock slew at TT on the clones'
+flops, its setup by 1.09 ps, the top's IR drop, and the lane's bench, power
+and port-buffer checks through a scan clock change that the commit after it
+takes out again. The open items below list what remains.
 
 | release | commit | what | status |
 |---|---|---|---|
-| 1.3 | `4eb22ec` (RTL, flow and sign-off configuration), records after it | the block-flow mend, one new layout | not signed off: SIGNOFF FAIL `brc_lane` (slack, electrical) and `brc` (levels alone), flat timing FAIL at FF (`runs/release_1_3.rst`) |
+| 1.3 | HEAD (RTL, flow and sign-off configuration) | the block-flow mend, one new layout | not signed off: the clean runs of `4eb22ec` and `2665d82` failed (`runs/release_1_3.rst`); HEAD is `2665d82` without its scan clock change, and no layout of it was built |
 | 1.2 | `1032897` (flow and sign-off configuration); built at `5c42b62` | release 1.1 with the acq_data ECO | signed off: the clean `make signoff THREADS=13` of commit `aa8ed17` passed all 19 steps, SIGNOFF PASS for `brc_lane`, `brc`, `brc_lane_eco` and `brc_eco` (`runs/release_1_2.rst`) |
 | 1.1 | `567fda6` | the fourth pass | SIGNOFF PASS at both levels as the clean runs of `2d3b822` and `aa8ed17` rebuilt them (`runs/release_1_1.rst`, `runs/release_1_2.rst`) |
 | 1.0 | `43b73f2` | the third pass | not signed off (`runs/release_1_0.rst`) |
@@ -139,17 +140,22 @@ known (`runs/release_1_2.rst`).
 
 `signoff/pending` lists nothing. Open:
 
-- Release 1.3 is not signed off (`runs/release_1_3.rst`, First layout). Its
-  lane misses hold at FF by 15.8 ps on 9 paths from `adc_word` into elastic
-  buffer rows and slew on 11 of those rows' data pins (334.8 ps against
-  320 ps), after global route left the elastic buffer's corner with up to 397
-  tracks of overflow in a gcell. The lane must route without overflow there
-  before detailed routing, and the fix is to be judged at global route.
-- The lane's abstract step writes views without the lane's own derate, so the
-  top's hold repair stopped at +8.5 ps on paths into the band buffer SRAMs
-  that flat timing reads at -21.8 ps in shift mode at FF. Release 1.2's views
-  carried the derate (`flow/eco/abstract.tcl`); the normal abstract step must
-  do the same before the next layout of the top.
+- Release 1.3 is not signed off (`runs/release_1_3.rst`, Second layout).
+  The elastic buffer's row clock gates are cloned by quadrant
+  (`flow/brc_lane/clock.tcl`), which removed global route's overflow, but the
+  ICGx3 clones drive up to 20 flops without a tree and break the 60 ps clock
+  slew at TT (81.68 ps, 305 pins). The lane's setup missed by 1.09 ps at SS
+  and flat func setup by 1.1 ps. The top's VSS drop read 1.62% against 1.5%.
+- Flat shift-mode hold from the lanes into the band buffer SRAMs (-21.8 ps at
+  FF in the first layout) comes from the lanes' registers being clocked
+  through their `scan_clk` pin and port buffer, 32 ps earlier than the views'
+  `core_clk` arcs. Feeding the lanes' `scan_clk` from the top's trunk met it
+  (+7.3 ps) but broke the lane's bench, power and port-buffer checks, so HEAD
+  does not hold that change and the miss is open.
+- `scripts/scan_shift_check` has no model of the clones' ICGx3 cell, and
+  `scripts/targets` and `scripts/capture_report` could not measure the second
+  layout (no core_clk arrival at a lane's `adc_word` registers in their flat
+  session, read with the scan clock change in place).
 - A second swap accepted while one is pending takes its copy of the shadow
   enables and flips when the first applies (`rtl/cmd_decoder.sv`), where the
   specification's Configuration outline says that a swap takes it when it is
@@ -194,7 +200,7 @@ Weak points of release 1.2, each measured on its databases:
   (`runs/release_1_2.rst`).
 - Mutants: survivors at both levels, three of them new with the ECO, each
   with its reason in `doc/verification.rst` at commit `5c42b62`.
-- `flow/eco/abstract.tcl` stops when a view's figure without derates differs
+- `flow/common/abstract_derates.tcl` (at `5c42b62`, `flow/eco/abstract.tcl`) stops when a view's figure without derates differs
   from its own measurement. `scripts/eco_abstract_fault` plants that fault (it
   hands the step a view that already carries the derates) and passes only if
   the step refuses it; `make signoff` at `5c42b62` runs it after the ECO. In the clean run
