@@ -156,10 +156,6 @@ known (`runs/release_1_2.rst`).
   `scripts/targets` and `scripts/capture_report` could not measure the second
   layout (no core_clk arrival at a lane's `adc_word` registers in their flat
   session, read with the scan clock change in place).
-- A second swap accepted while one is pending takes its copy of the shadow
-  enables and flips when the first applies (`rtl/cmd_decoder.sv`), where the
-  specification's Configuration outline says that a swap takes it when it is
-  accepted. One of the two must change.
 - The top's flow gives one of two tops: its clock-tree stage's
   `optimize_mirroring` mirrors one of two chained clock buffers in one run and
   the other in another (`runs/release_1_2.rst`, Reproducibility of the top).
