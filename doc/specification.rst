@@ -289,20 +289,29 @@ The lane's ``link_up`` falls and its ``lane_error`` pulses one edge earlier.
 The sticky error is set once, when the band is declared down, and a status clear
 removes it while the link bit stays low.
 
-A shorter stop of fclkN loses the band's samples of that time, because the
-other bands' markers go on. The word that holds the last samples before the stop
-waits in ``adc_rx`` for the next rising edge, so those samples reach the framer
-late. The framer takes 12 core_clk cycles without a new word for a stop. By the
-same count as above, rising edges of fclkN at most 10 cycles apart are never
-taken for one, and 15 or more apart always are. A block that holds a sample
-buffered before the stop, its 8 overlap samples included, is late for its
-marker. The framer consumes it as on ``block_drop`` and raises no
-``block_ready`` for it, so the band leaves the running set with its alignment
-error while the other bands go on. The band stays up, and once the samples lost
-in the stop break the marker count, it takes a framing error, aligns again and
-joins at a block of the common marker. A stop too short to be seen loses at most
-8 samples. The block that they cut then holds a marker inside it or is followed
-by a sample that is not a marker, so it is reported not intact, and its
+A shorter stop of fclkN loses the band's samples of that time, because the other
+bands' markers go on. Up to four samples from before the stop are still in
+``adc_rx`` when fclkN stops, and they reach the framer only after it returns.
+These are the two samples of the registered word, which the elastic buffer
+writes on the next rising edge, and one sample in the capture flops if fclkN
+stopped high or two if it stopped low. The framer takes 12 core_clk cycles
+without a new word for a stop. By the same count as above, rising edges of fclkN
+at most 10 cycles apart are never taken for one, and 15 or more apart always
+are. On a stop the framer counts the samples that it holds or that wait in the
+elastic buffer, and four more for ``adc_rx``. A block that holds one of them,
+its 8 overlap samples included, is late for its marker. The framer consumes it
+as on ``block_drop`` and raises no ``block_ready`` for it, so the band leaves
+the running set with its alignment error while the other bands go on. This holds
+whatever the number of samples lost, a whole number of block advances included.
+Because the level at which fclkN stopped is not seen in core_clk, the first
+sample after a stop with fclkN high is counted as well. That sample is taken on
+a falling edge, so where markers are taken on falling edges, a block that begins
+with it is dropped although it is whole. The band stays up. Once the samples
+lost in the stop break the marker count, it takes a framing error, aligns again
+and joins at a block of the common marker. If the count holds, the band joins at
+the first block that holds no counted sample. A stop too short to be seen loses
+at most 8 samples. The block that they cut then holds a marker inside it or is
+followed by a sample that is not a marker, so it is reported not intact, and its
 ``block_ready`` is at most about 12 cycles late, inside the window.
 
 The framer flushes (empties the elastic buffer and restarts the search) when the

@@ -203,9 +203,16 @@ faults           fclk stops for 520 cycles on bands 1 and 2, then on bands 0 and
                  ``M_k + 56``, a stop too short to be seen. Band 3's block ``k``
                  is not intact, so the bands taking part are 0111 in block
                  ``k``, 0111 or all four in ``k + 1`` to ``k + 3`` and all four
-                 from ``k + 4``, and band 3 ends with its sticky error. Both
-                 parts follow the specification's rules for a shorter stop of
-                 fclkN (Framing).
+                 from ``k + 4``, and band 3 ends with its sticky error. Last,
+                 the fclk of bands 1, 2, 3 and 0 in turn misses 56 edges after
+                 ``M_k + 48``, ``M_k + 49``, ``M_k + 50`` and ``M_k + 51``, so
+                 it stops low, high, low and high, exactly one block advance is
+                 lost and the marker count holds. Block ``k + 2`` of that band
+                 would hold one to four samples from before the stop, so the
+                 band reads as zero in blocks ``k`` to ``k + 2``, all four take
+                 part from ``k + 3``, the link stays up and the other bands
+                 show no error. These parts follow the specification's rules
+                 for a shorter stop of fclkN (Framing).
 meets            Two sweeps of 24 rounds, with command words sent back to back.
                  Each round offers a packet 5 to 16 cycles after the last sample
                  of a block reaches band 0's pins, stepping one cycle a round,

@@ -555,7 +555,8 @@ def stop():
 
 def faults():
     """Stopped fclk on every band, a marker at a wrong count, missing markers, and
-    short fclk stops that delay one band's block or cut two samples out of it."""
+    short fclk stops that delay one band's block, cut two samples out of it or
+    lose one block advance."""
     run = Run("faults", seed=16)
     # markers on rising edges' neighbours as below: every marker index is odd,
     # so that an odd index is taken on a falling edge of fclk
@@ -671,6 +672,27 @@ def faults():
     run.command(status_clear(0x8))
     run.op(WAIT_CYCLES, 8)
     run.watch(0x0F)
+
+    # one band's fclk misses 28 periods after M + 48 to M + 51, so it stops
+    # low, high, low and high. One block advance is lost and the marker count
+    # holds, and block k + 2 holds 1 to 4 samples from before the stop, which
+    # waited in the receiver or the buffer. The band reads as zero in
+    # blocks k to k + 2, keeps its link and rejoins at k + 3, and the others
+    # go on with no error and no lost block.
+    for last, band in ((48, 1), (49, 2), (50, 3), (51, 0)):
+        k += 10
+        others = ALL & ~(1 << band)
+        marker = run.marker(k)
+        run.wait_index(marker + 20, band=band)
+        run.op(SKIP, marker + last + 1, band, ADVANCE)
+        run.watch(0x0F, 0xFF & ~(0x10 << band))
+        run.allow(k, k + 2, version, [others])
+        run.allow(k + 3, k + 9, version, [ALL])
+        run.wait_index(run.marker(k + 5))
+        run.status(0x0F | 0x10 << band)
+        run.command(status_clear(1 << band))
+        run.op(WAIT_CYCLES, 8)
+        run.watch(0x0F)
     run.finish(run.marker(k + 10), 60)
     return run
 

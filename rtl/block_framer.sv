@@ -30,6 +30,12 @@ module block_framer
 
   localparam int SEARCH_LIMIT = 2 * ADVANCE;
 
+  // when fclk stops, adc_rx still holds samples that the buffer has not
+  // written, two in its word register and one or two in the capture flops
+  // (fclk stopped high or low). The level is not seen in core_clk, so four are
+  // counted.
+  localparam int RECEIVER_SAMPLES = 4;
+
   typedef enum logic [2:0] {
     SEARCH,
     SKIP,
@@ -259,15 +265,17 @@ module block_framer
     end
   end
 
-  // samples held when a gap in the words is found, counted from the oldest
-  // sample of the overlap store; a flush leaves only the store's
+  // samples from before a gap in the words, counted from the oldest sample of
+  // the overlap store. A flush keeps only the store's, because the search and
+  // skip then consume at least 56 samples before a block is ready, those that
+  // waited in adc_rx among the first.
   always_ff @(posedge clk) begin
     if (!read_rst_n) begin
       stale <= '0;
     end else if (flush) begin
       stale <= gap_hit || stale > 8'(OVERLAP) ? 8'(OVERLAP) : stale;
     end else if (gap_hit) begin
-      stale <= 8'(OVERLAP) + available - 8'(consume);
+      stale <= 8'(OVERLAP + RECEIVER_SAMPLES) + available - 8'(consume);
     end else begin
       stale <= stale > 8'(consume) ? stale - 8'(consume) : 8'd0;
     end
