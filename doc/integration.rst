@@ -298,7 +298,13 @@ the BUFx16f root buffer.
 - SRAM branches: one for each band's group of four and one for the two
   coefficient tables, down the spine and along the south strip, each padded
   with delay cells until its SRAMs are no earlier than 20 ps before the
-  median register.
+  median register. The tables' branch ends 6 um west of their halo, on rails
+  that the straps' vias feed.
+- Lane scan clocks: each lane's scan_clk pin gets delay cells until scan_clk
+  reaches it no more than 5 ps before it reaches the lane's core_clk pin
+  through the clock mux and the trunk. In shift mode the lane's registers
+  take scan_clk through that pin, and the lane's views give core_clk arcs, so
+  the top and flat timing then see the lanes' shift launch alike.
 
 Left to the tree builder, the lane pins were balanced with their internal
 latency and the whole tree then delayed, so the top registers came 630 to
@@ -310,8 +316,10 @@ In the lane, the tree builder builds both trees behind their clock muxes,
 which are AO22x2 cells. The adc receiver's 42 capture flops hang on one
 BUFx12f at the root of the adc tree, which keeps their insertion under the
 fclk budget. Each of the elastic buffer's 64 row clock gates is cloned ahead
-of the tree, one ICGx3 for the row's flops in each quadrant of the buffer,
-which drives its 3 to 20 flops without a tree below it. The placer keeps the
+of the tree, one gate for the row's flops in each quadrant of the buffer,
+which drives its 3 to 20 flops without a tree below it. A clone of 12 flops
+or more is an ICGx8DC and a smaller one an ICGx5, which keeps the flops'
+clock slew under 60 ps at TT. The placer keeps the
 flops of one bit together, so every row spans the whole buffer: with one gate
 a row, the gates and their trees' first buffers stacked up at one point and
 global route overflowed there (``runs/release_1_3.rst``).

@@ -63,13 +63,24 @@ module DLLx3_ASAP7_75t_R (Q, D, CLK);
 endmodule
 
 // the enable latch stays blocking because it sits in the clock path
-module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
-  output logic GCLK;
-  input logic ENA, SE, CLK;
-  logic enable_latch;
-
-  always_latch begin
-    if (!CLK) enable_latch = ENA | SE;
-  end
-  assign GCLK = CLK & enable_latch;
+`define ICG_MODEL(name) \
+module name (GCLK, ENA, SE, CLK); \
+  output logic GCLK; \
+  input logic ENA, SE, CLK; \
+  logic enable_latch; \
+  always_latch begin \
+    if (!CLK) enable_latch = ENA | SE; \
+  end \
+  assign GCLK = CLK & enable_latch; \
 endmodule
+
+`ICG_MODEL(ICGx1_ASAP7_75t_R)
+`ICG_MODEL(ICGx2_ASAP7_75t_R)
+`ICG_MODEL(ICGx3_ASAP7_75t_R)
+`ICG_MODEL(ICGx4_ASAP7_75t_R)
+`ICG_MODEL(ICGx5_ASAP7_75t_R)
+`ICG_MODEL(ICGx2p67DC_ASAP7_75t_R)
+`ICG_MODEL(ICGx4DC_ASAP7_75t_R)
+`ICG_MODEL(ICGx5p33DC_ASAP7_75t_R)
+`ICG_MODEL(ICGx6p67DC_ASAP7_75t_R)
+`ICG_MODEL(ICGx8DC_ASAP7_75t_R)

@@ -302,8 +302,11 @@ dict for {group pins} $sram_groups {
     set west [expr {$west eq "" ? [$box xMin] : min($west, [$box xMin])}]
   }
   set path [list $register_location]
+  # The tables' branch ends 6 um clear of their halo. At 1 um, its last
+  # buffer and ten delay cells sat on the rails' last 5 um past the vias to the
+  # straps, and VSS dropped 11.3 mV there, over the 1.5% limit.
   if {$group eq "coef"} {
-    set end [list [expr {$west - [dbu [expr {$macro_halo + 1.0}]]}] [lindex $center 1]]
+    set end [list [expr {$west - [dbu [expr {$macro_halo + 6.0}]]}] [lindex $center 1]]
     lappend path [list $spine_x [lindex $end 1]] $end
   } else {
     set end [list [lindex $center 0] [expr {$top + [dbu [expr {$macro_halo + 1.0}]]}]]
@@ -396,6 +399,61 @@ foreach lane $lanes {
   lassign [hold_back core_trunk_${lane}_pad [list [$start findITerm A]] [$start getLocation] \
     [list arrival [get_pins $lane/core_clk]] [expr {$lane_pins - 12.0}]] latest padding
   puts [format "clock: %s pin at %.1f ps after %d delay cells" $lane $latest $padding]
+}
+
+# In shift mode the lanes' registers take scan_clk through the lanes' own
+# scan_clk pins, while their views give the core_clk pins' arcs, which the
+# top's scan_clk reaches through the mux and the trunk. Each lane's scan_clk
+# pin is held back to its core_clk pin's shift-mode arrival, less 5 ps. Fed
+# straight from the port, the lanes launched 32 ps before their views and
+# missed hold into the band buffer SRAMs by 21.8 ps at FF (flat timing).
+proc clock_arrival {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[string match "* $clock ^ (clock*" [$path tag]]} {
+      set time [sta::time_sta_ui [$path arrival]]
+      set latest [expr {$latest eq "" ? $time : max($latest, $time)}]
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    error "clock: no arrival of $clock at [get_full_name $pin]"
+  }
+  return $latest
+}
+
+create_clock -name scan_balance -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_balance]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set shift_offset [expr {[clock_arrival [get_pins u_clock_mux.u_mux/B1] scan_balance] - \
+  [clock_arrival [get_pins u_clock_mux.u_mux/A1] core_clk]}]
+foreach lane $lanes {
+  set inst [$block findInst $lane]
+  set pin [$inst findITerm scan_clk]
+  lassign [center_of [$pin getBBox]] x y
+  set box [$inst getBBox]
+  set sides [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  set side [lsearch $sides [tcl::mathfunc::min {*}$sides]]
+  set location [lindex [list [list [expr {[$box xMin] - [dbu 2.0]}] $y] [list [expr {[$box xMax] + [dbu 2.0]}] $y] \
+    [list $x [expr {[$box yMin] - [dbu 2.0]}]] [list $x [expr {[$box yMax] + [dbu 2.0]}]]] $side]
+  set shift_arrival [expr {[clock_arrival [get_pins $lane/core_clk] core_clk] + $shift_offset}]
+  lassign [hold_back scan_${lane}_pad [list $pin] $location [list clock_arrival [get_pins $lane/scan_clk] scan_balance] \
+    [expr {$shift_arrival - 5.0}]] latest padding
+  for {set index 1} {$index <= $padding} {incr index} {
+    set pad [$block findInst scan_${lane}_pad_$index]
+    $pad setDoNotTouch 1
+    [[$pad findITerm Y] getNet] setDoNotTouch 1
+  }
+  puts [format "clock: %s scan_clk pin at %.1f ps, core_clk pin at %.1f ps in shift mode, after %d delay cells" \
+    $lane $latest $shift_arrival $padding]
+}
+delete_clock [get_clocks scan_balance]
+if {[llength [all_clocks]] != 5} {
+  error "clock: [llength [all_clocks]] clocks after the scan_clk balance, 5 expected"
 }
 
 # The registers are held back until each group's median is within 12 ps of

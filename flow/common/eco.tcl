@@ -45,7 +45,7 @@ proc flavour_rounds {delay target order other other_keep {to {}}} {
         set pin [get_property $point pin]
         set cell [get_cells -quiet -of_objects $pin]
         if {$cell ne "" && [get_property $pin direction] eq "output"} {
-          lappend pins [list $pin [sta::sta_to_db_inst $cell]]
+          lappend pins [list $cell [sta::sta_to_db_inst $cell]]
         }
       }
       lappend candidates $pins
@@ -56,11 +56,14 @@ proc flavour_rounds {delay target order other other_keep {to {}}} {
       set best ""
       set best_margin $other_keep
       foreach entry $pins {
-        lassign $entry pin inst
+        lassign $entry cell inst
         if {![data_cell $inst] || [next_flavour $inst $order] eq ""} {
           continue
         }
-        set margin [get_property $pin $other]
+        set margin [cell_margin $cell $other]
+        if {$margin eq ""} {
+          continue
+        }
         if {$margin > $best_margin} {
           set best $inst
           set best_margin $margin

@@ -116,11 +116,15 @@ foreach line $lines {
     if {$pin eq ""} {
       error "eco_shift: pin $name of the list is not in the design"
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
     if {![data_cell $inst] || [next_flavour $inst $slower] eq ""} {
       continue
     }
-    set margin [get_property $pin slack_max]
+    set margin [cell_margin $cell slack_max]
+    if {$margin eq ""} {
+      continue
+    }
     if {$margin > $best_margin} {
       set best $inst
       set best_margin $margin

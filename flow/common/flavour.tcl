@@ -29,3 +29,21 @@ proc data_cell {inst} {
   set master [[$inst getMaster] getName]
   return [expr {![string match clk* $name] && ![string match ICG* $master] && ![string match *capture_clock* $name]}]
 }
+
+# A swap moves every arc of the cell, so its margin is the least slack over
+# its signal pins. On a register that counts the setup or hold at its data
+# inputs: a shift-mode hold round once slowed the register that ends a path
+# with 14 ps of setup and left it at -1.1 ps.
+proc cell_margin {cell property} {
+  set margin ""
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      continue
+    }
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && ($margin eq "" || $slack < $margin)} {
+      set margin $slack
+    }
+  }
+  return $margin
+}
