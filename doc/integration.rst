@@ -317,9 +317,9 @@ which are AO22x2 cells. The adc receiver's 42 capture flops hang on one
 BUFx12f at the root of the adc tree, which keeps their insertion under the
 fclk budget. Each of the elastic buffer's 64 row clock gates is cloned ahead
 of the tree, one gate for the row's flops in each quadrant of the buffer,
-which drives its 3 to 20 flops without a tree below it. A clone of 12 flops
-or more is an ICGx8DC and a smaller one an ICGx5, which keeps the flops'
-clock slew under 60 ps at TT. The placer keeps the
+which drives its 3 to 20 flops without a tree below it. Every clone is an
+ICGx5, in SLVT where it drives 12 flops or more, which keeps the flops' clock
+slew under 60 ps at TT. The placer keeps the
 flops of one bit together, so every row spans the whole buffer: with one gate
 a row, the gates and their trees' first buffers stacked up at one point and
 global route overflowed there (``runs/release_1_3.rst``).

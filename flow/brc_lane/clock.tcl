@@ -14,9 +14,10 @@ foreach mux {u_core_clock_mux.u_mux u_adc_clock_mux.u_mux} {
 # enable and clock, and placed at their centroid. The clones drive their 3 to
 # 20 flops without a tree of their own: built below each clone, the trees
 # added a root and two leaves to each, 765 BUFx12 and 1.2 points of the lane's
-# utilization. Clones of 12 flops or more are ICGx8DC and the rest ICGx5, to
-# keep the flops' clock slew under 60 ps at TT. As ICGx3, up to 20 flops read
-# 81.7 ps on the routed lane.
+# utilization. To keep the flops' clock slew under 60 ps at TT, clones of 12
+# flops or more are SLVT ICGx5 and the rest RVT ICGx5. As ICGx3, up to 20
+# flops read 81.7 ps on the routed lane, and ICGx8DC, which met the slew too,
+# would have taken the lane over its 58% utilization.
 proc split_row_gates {} {
   set block [ord::get_db_block]
   set rows {}
@@ -80,7 +81,7 @@ proc split_row_gates {} {
       set count [llength $members]
       $clone setLocation [expr {$x / $count}] [expr {$y / $count}]
       $clone setPlacementStatus PLACED
-      set master [expr {$count >= 12 ? "ICGx8DC_ASAP7_75t_R" : "ICGx5_ASAP7_75t_R"}]
+      set master [expr {$count >= 12 ? "ICGx5_ASAP7_75t_SL" : "ICGx5_ASAP7_75t_R"}]
       $clone swapMaster [[ord::get_db] findMaster $master]
       lappend ::row_clock_nets [[$clone findITerm GCLK] getNet]
       incr gates
