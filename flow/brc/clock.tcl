@@ -443,6 +443,8 @@ foreach lane $lanes {
   set shift_arrival [expr {[clock_arrival [get_pins $lane/core_clk] core_clk] + $shift_offset}]
   lassign [hold_back scan_${lane}_pad [list $pin] $location [list clock_arrival [get_pins $lane/scan_clk] scan_balance] \
     [expr {$shift_arrival - 5.0}]] latest padding
+  # supplies first, since global_connect skips a cell marked dont-touch
+  global_connect
   for {set index 1} {$index <= $padding} {incr index} {
     set pad [$block findInst scan_${lane}_pad_$index]
     $pad setDoNotTouch 1
