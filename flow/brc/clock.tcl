@@ -443,12 +443,10 @@ foreach lane $lanes {
   set shift_arrival [expr {[clock_arrival [get_pins $lane/core_clk] core_clk] + $shift_offset}]
   lassign [hold_back scan_${lane}_pad [list $pin] $location [list clock_arrival [get_pins $lane/scan_clk] scan_balance] \
     [expr {$shift_arrival - 5.0}]] latest padding
-  # supplies first, since global_connect skips a cell marked dont-touch
-  global_connect
+  # the repair keeps off the delay chain; the cells themselves stay free, since
+  # a dont-touch load stops the repair from buffering the net ahead of it
   for {set index 1} {$index <= $padding} {incr index} {
-    set pad [$block findInst scan_${lane}_pad_$index]
-    $pad setDoNotTouch 1
-    [[$pad findITerm Y] getNet] setDoNotTouch 1
+    [[[$block findInst scan_${lane}_pad_$index] findITerm Y] getNet] setDoNotTouch 1
   }
   puts [format "clock: %s scan_clk pin at %.1f ps, core_clk pin at %.1f ps in shift mode, after %d delay cells" \
     $lane $latest $shift_arrival $padding]

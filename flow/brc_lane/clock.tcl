@@ -9,61 +9,65 @@ foreach mux {u_core_clock_mux.u_mux u_adc_clock_mux.u_mux} {
 # all 64 rows share one centroid. Built from one gate a row, the tree moved the
 # 64 gates there and put their 64 root buffers beside them with the fclk
 # tree's first branch, and global route overflowed by up to 397 tracks over
-# them (runs/release_1_3.rst). Each row gate is therefore cloned, one gate for
-# the row's flops in each quadrant of the buffer, with the same enable, test
-# enable and clock, and placed at their centroid. The clones drive their 3 to
-# 20 flops without a tree of their own: built below each clone, the trees
-# added a root and two leaves to each, 765 BUFx12 and 1.2 points of the lane's
-# utilization. To keep the flops' clock slew under 60 ps at TT, clones of 12
-# flops or more are SLVT ICGx5 and the rest RVT ICGx5. As ICGx3, up to 20
-# flops read 81.7 ps on the routed lane, and ICGx8DC, which met the slew too,
-# would have taken the lane over its 58% utilization.
+# them (runs/release_1_3.rst). Each row gate is therefore cloned ahead of the
+# tree, with the same enable, test enable and clock, one gate for each group
+# of the row's flops, placed at the group's centroid. A row is halved along
+# the longer side of its box until each group has at most 16 flops and a
+# half-perimeter of at most 40 um. The clones drive their flops without a tree
+# of their own: built below each clone, the trees added a root and two leaves
+# to each, 765 BUFx12 and 1.2 points of the lane's utilization. Clones are
+# ICGx5, SLVT above 8 flops, which keeps the flops' clock slew near 40 ps at
+# TT. Split by quadrant, up to 31 flops over 38 um read 92.5 ps.
+proc group_span {members} {
+  set xs [lsort -integer [lmap member $members {lindex $member 1}]]
+  set ys [lsort -integer [lmap member $members {lindex $member 2}]]
+  return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
+proc halve_group {members} {
+  lassign [group_span $members] width height
+  if {[llength $members] <= 16 && $width + $height <= [ord::microns_to_dbu 40.0]} {
+    return [list $members]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $members]
+  set cut [expr {[llength $sorted] / 2}]
+  return [concat [halve_group [lrange $sorted 0 [expr {$cut - 1}]]] [halve_group [lrange $sorted $cut end]]]
+}
+
 proc split_row_gates {} {
   set block [ord::get_db_block]
   set rows {}
-  set xs {}
-  set ys {}
+  set count 0
   foreach inst [$block getInsts] {
     if {[regexp {^u_elastic_buffer\.g_row\\?\[(\d+)\\?\]\.stored\\?\[\d+\\?\]_reg$} [$inst getName] -> row]} {
       set box [$inst getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      dict lappend rows $row [list $inst $x $y]
-      lappend xs $x
-      lappend ys $y
+      dict lappend rows $row [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      incr count
     }
   }
-  if {[dict size $rows] != 64 || [llength $xs] != 64 * 42} {
-    error "clock: [dict size $rows] rows and [llength $xs] row flops found, 64 and [expr {64 * 42}] expected"
+  if {[dict size $rows] != 64 || $count != 64 * 42} {
+    error "clock: [dict size $rows] rows and $count row flops found, 64 and [expr {64 * 42}] expected"
   }
-  set middle_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-  set middle_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
   set gates 0
   dict for {row flops} $rows {
-    set quadrants {}
-    foreach flop $flops {
-      lassign $flop inst x y
-      dict lappend quadrants [expr {($x >= $middle_x) + 2 * ($y >= $middle_y)}] $flop
-    }
     set gate [$block findInst "u_elastic_buffer.g_row\\\[$row\\\].u_row_gate.u_icg"]
     if {$gate eq "NULL"} {
       error "clock: no clock gate for row $row"
     }
-    set first 1
-    foreach quadrant [lsort -integer [dict keys $quadrants]] {
-      set members [dict get $quadrants $quadrant]
-      if {$first} {
+    set index 0
+    foreach members [halve_group $flops] {
+      if {$index == 0} {
         set clone $gate
-        set first 0
       } else {
-        set name "u_elastic_buffer.g_row\\\[$row\\\].u_row_gate.u_icg_q$quadrant"
+        set name "u_elastic_buffer.g_row\\\[$row\\\].u_row_gate.u_icg_$index"
         set clone [odb::dbInst_create $block [$gate getMaster] $name]
         foreach pin [$gate getITerms] {
           if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
             [$clone findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
           }
         }
-        set net [odb::dbNet_create $block "u_elastic_buffer.g_row\\\[$row\\\].row_clk_q$quadrant"]
+        set net [odb::dbNet_create $block "u_elastic_buffer.g_row\\\[$row\\\].row_clk_$index"]
         $net setSigType CLOCK
         [$clone findITerm GCLK] connect $net
         foreach member $members {
@@ -78,17 +82,65 @@ proc split_row_gates {} {
         incr x [lindex $member 1]
         incr y [lindex $member 2]
       }
-      set count [llength $members]
-      $clone setLocation [expr {$x / $count}] [expr {$y / $count}]
+      set size [llength $members]
+      $clone setLocation [expr {$x / $size}] [expr {$y / $size}]
       $clone setPlacementStatus PLACED
-      set master [expr {$count >= 12 ? "ICGx5_ASAP7_75t_SL" : "ICGx5_ASAP7_75t_R"}]
+      set master [expr {$size > 8 ? "ICGx5_ASAP7_75t_SL" : "ICGx5_ASAP7_75t_R"}]
       $clone swapMaster [[ord::get_db] findMaster $master]
       lappend ::row_clock_nets [[$clone findITerm GCLK] getNet]
       incr gates
+      incr index
     }
   }
   puts "clock: $gates row clock gates for 64 rows"
 }
+# In shift mode the fclk tree runs on scan_clk as well, and the elastic
+# buffer's rows launched into the framer's queue about 58 ps before the core
+# tree clocked it: hold missed by 1.3 ps at FF after the ECO, with every cell
+# on those paths already at the slowest flavour. Three delay cells ahead of
+# the adc clock mux's scan_clk input move the whole fclk side later in shift
+# mode alone, since in functional mode the mux passes fclk.
+proc port_behind {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+set block [ord::get_db_block]
+set adc_mux [$block findInst u_adc_clock_mux.u_mux]
+set scan_input ""
+foreach iterm [$adc_mux getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [port_behind [$iterm getNet]] eq "scan_clk"} {
+    set scan_input $iterm
+  }
+}
+if {$scan_input eq ""} {
+  error "clock: no scan_clk input found on the adc clock mux"
+}
+set shift_delays {}
+for {set index 1} {$index <= 3} {incr index} {
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] adc_scan_delay_$index]
+  set net [odb::dbNet_create $block adc_scan_delay_${index}_y]
+  $net setSigType CLOCK
+  [$delay findITerm A] connect [$scan_input getNet]
+  [$delay findITerm Y] connect $net
+  $scan_input disconnect
+  $scan_input connect $net
+  $delay setLocation {*}[$adc_mux getLocation]
+  $delay setPlacementStatus PLACED
+  lappend shift_delays $delay
+}
+# the repair keeps off the delay chain; the cells themselves stay free, since
+# a dont-touch load stops the repair from buffering the net ahead of it
+foreach delay $shift_delays {
+  [[$delay findITerm Y] getNet] setDoNotTouch 1
+}
+
 set row_clock_nets {}
 split_row_gates
 detailed_placement
