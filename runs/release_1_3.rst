@@ -43,6 +43,20 @@ on ``block_drop``. Without a ready, a running band leaves the running set with
 its alignment error after the window, and the samples lost in the stop then
 break its marker count, so it aligns again on the common marker.
 
+A stop that loses a whole block advance. The count above left out the
+samples still in ``adc_rx`` when fclk stops: the two of its registered word,
+which the buffer writes one rising edge later, and one in the capture flops
+if fclk stopped high or two if it stopped low. When exactly 56 samples were
+lost, the marker count held, the drop of the cut block ended exactly at the
+next marker, and that block took part with up to four of those samples in its
+overlap (``x[0] = s[P + 48]`` for a stop after ``P + 48``). The framer now
+counts ``RECEIVER_SAMPLES`` = 4 more at the stop. The level at which fclk
+stopped is not seen in core_clk, so after a stop with fclk high the first
+sample after it is counted too, and where markers are taken on falling edges
+a whole block that begins with that sample is dropped (a scratch case outside
+the bench, stop after ``P + 47`` with fclk high: the band rejoined one block
+later).
+
 Tests
 -----
 
@@ -62,6 +76,18 @@ sweep 2)
 147 cycles (faults)          others' blocks of M + 112, no expected match
 2B, band 3 loses M + 55 and  band 3 takes part in block M with a sample of   pass
 M + 56 (faults)              the next advance, no expected match
+============================ ============================================== ==========
+
+The four stops that lose one block advance were added to ``faults`` later and
+judged against the framer of ``1689614``, which had the mends above:
+
+============================ ============================================== ==========
+case                         framer of 1689614                              new framer
+============================ ============================================== ==========
+2C, one band's fclk misses   bands 1, 2 and 3 take part in block k + 2 with  pass
+56 edges after M + 48, 49,   held samples (6 errors: no expected match, then
+50 and 51 (faults)           a block out of order); band 0's stop, high
+                             after M + 51, passed on it too
 ============================ ============================================== ==========
 
 A probe copy of the framer with a print in the cycle of a start that meets a
@@ -325,16 +351,165 @@ What failed:
   at a lane's ``adc_word`` registers, which are on fclk; not read further in
   this run.
 
+Changes for the third layout
+----------------------------
+
+Row clock clones. On the second layout's routed lane, with its sign-off TT
+parasitics, the clones' worst flop slew was 81.7 ps as ICGx3. Swapping every
+clone in that session gave 57.5 ps as RVT ICGx5, 47.0 ps as SLVT ICGx5 and
+42.8 ps as ICGx8DC. ICGx8DC is 2.592 um wide against 1.080 um, and its 115
+clones of 12 flops or more would have taken the lane past its 58% target, so
+commit ``643c979`` made the quadrant clones ICGx5, SLVT from 12 flops. Its
+clean run built the lane, and the lane's sign-off failed the slew again:
+
+.. code-block:: text
+
+   clocks  slew/func/TT  92.543 ps (at most 60), scan_lockup_0_15/CLK; 44 of 8749 pins over
+   slack   hold/shift/FF -0.001322 ns, u_elastic_buffer.g_row[25].stored[16]_reg/QN
+           to u_block_framer.queue[0][16]_reg/D; 3 of 17409 endpoints miss
+
+On that placement the quadrants held up to 31 flops over 38 um (92.5 ps) and
+14 flops over 45.8 um (85.1 ps). Each row is now halved along the longer side
+of its box until a group has at most 16 flops and a half-perimeter of at most
+40 um, one ICGx5 a group, SLVT above 8 flops. Judged on the same placement at
+TT with placement parasitics (estimates):
+
+================================ ======= ============= ================= ==================
+clones                           gates   worst slew    util. with taps   shift FF hold, rows
+                                                       at global route   into the queue
+================================ ======= ============= ================= ==================
+quadrants (run of 643c979)       245     52.7 ps       57.6%             -22.13 ps
+groups of 16 flops and 40 um     309     35.9 ps       57.8%             --
+the same, fclk side held back    309     --            57.8%             +28.69 ps
+================================ ======= ============= ================= ==================
+
+The quadrant clones' 52.7 ps became 92.5 ps routed, so the estimate ranks the
+clones and does not bound them. Groups of 14 flops and 35 um gave 347 gates
+and 57.8% already at the clock-tree stage, and were dropped.
+
+Shift-mode hold inside the lane. In shift mode the fclk tree runs on scan_clk
+too, and the rows launched into the framer's queue about 58 ps before the
+core tree clocked it. Every cell on those paths was already RVT, so the
+shift-mode hold rounds had nothing to slow. Three BUFx4 delay cells now stand
+ahead of the adc clock mux's scan_clk input (``flow/brc_lane/clock.tcl``),
+which moves the whole fclk side later in shift mode alone. At global route the
+rows into the queue then had +28.7 ps, and the one shift path left under 5 ps
+was ``scan_in[0]`` into its chain's first flop on row 0 (-8.87 ps): the repair
+times the scan inputs against the functional clocks, in which that row is
+clocked about 35 ps earlier.
+
+Lane setup. The lane's ECO stage had left the path from
+``u_ifft.twiddle_a[24]_reg`` to ``u_ifft.u_twiddle_a.im_sum_q[14]_reg`` at
++14.15 ps; a shift-mode hold round then slowed ``im_sum_q[14]_reg`` itself,
+picked by the setup slack at its QN (361 ps), and its D was left at
+-1.09 ps, which sign-off and flat timing read. The rounds now judge a cell by
+the least slack over its signal pins (``cell_margin`` in
+``flow/common/flavour.tcl``), in the ECO's setup and hold rounds as in the
+shift-mode hold rounds. The lane of ``643c979`` passed setup at +11.9 ps.
+
+Top IR drop. The VSS drop rose from 2 mV at the last via of the rail under
+the coefficient tables' branch end to 11.3 mV at the row end 5 um east of it,
+where the branch's last buffer and its ten delay cells stood, 1 um from the
+tables' halo. The branch now ends 6 um from the halo
+(``flow/brc/clock.tcl``).
+
+Shift-mode hold into the band buffer SRAMs. The top's scan_clk reached the
+lanes' ``scan_clk`` pins 55 to 72 ps at FF before it reached their
+``core_clk`` pins through the clock mux and the trunk (first layout, final
+parasitics). In a flat shift FF session of the first layout with the wire
+delay into each lane's scan_clk port buffer set higher:
+
+=============================== ============ ======================================
+delay into the lanes' scan_clk  hold WNS     worst endpoint
+=============================== ============ ======================================
+as routed                       -21.75 ps    band 0 ping SRAM ``wd_in[4]``
+40 ps                           -2.88 ps     band 3 ping SRAM ``wd_in[27]``
+60 ps                           -1.88 ps     ``u_lane1/adc_word[7]_reg/D``, inside
+                                             the lane; every SRAM path met
+=============================== ============ ======================================
+
+No path into a lane's scan inputs came near the worst at either delay. The
+top's clock stage now pads each lane's ``scan_clk`` pin with delay cells until
+it is no more than 5 ps before the lane's ``core_clk`` pin in shift mode
+(``flow/brc/clock.tcl``, a temporary clock on ``scan_clk`` for the arrivals).
+Only the chain's nets are dont-touch: with the cells dont-touch as well, the
+top of ``643c979`` stopped in its clock stage's repair (RSZ-3006, no buffer
+before a dont-touch load). On that run's placed top the stage then passed
+with 0, 1, 1 and 0 cells, and on the first layout's with 2, 4, 4 and 2, which
+kept the rest of the stage's figures (setup +5.64 ps and hold +19.20 ps
+against +5.77 ps and +19.20 ps).
+
+Scan shift. ``tb/scan_shift_cells.sv`` models every ICG of the kit. On the
+second layout's databases ``scripts/scan_shift_check`` passed 10 of 10 chains.
+
+Third layout, clean run of 5822602
+----------------------------------
+
+``make signoff THREADS=13`` ran on a fresh clone of commit ``5822602`` in a
+folder of its own, from 18:35 to 20:47 UTC, and ended with 7 of 9 steps
+passed. Beside it ran CI on the same
+commit (3 threads) and, until 20:00, trials of the lane's and the top's
+clock stages on 2 to 3 threads.
+
+==================== ======== ===============================================================
+step                 time     result
+==================== ======== ===============================================================
+build_brc_lane       4,128 s  ok
+signoff_brc_lane     642 s    SIGNOFF FAIL brc_lane: 25 passed; failed: slack
+build_brc            1,969 s  ok
+signoff_brc          919 s    SIGNOFF FAIL brc: 27 passed; failed: levels (the lane's FAIL)
+scan_shift           129 s    ok, 10 of 10 chains
+reset_x              4 s      ok
+flat_timing          190 s    pass in all four
+targets              179 s    47 passed, 0 missed, 0 not measured
+capture              346 s    every band within 30 ps of its median, windows met at SS and FF
+==================== ======== ===============================================================
+
+Every miss of the second layout passed:
+
+* Lane clock slew at TT 59.32 ps on ``scan_lockup_0_57/CLK``, a lockup
+  latch on a row clone's net, against 60 ps (81.68 ps before). The 309 row
+  clones routed at 50.9 ps at worst on the flow's own extraction.
+* Lane setup +9.14 ps at SS; top setup +10.48 ps and hold +13.08 ps at FF.
+* Top VSS drop 1.17% (1.62% before), VDD 1.34%.
+* Flat timing: func SS setup +9.1 ps, hold +18.4 ps; func FF hold +5.0 ps;
+  shift SS hold +30.4 ps; shift FF hold +12.4 ps, into the band buffer SRAMs
+  included (-21.8 ps in the first layout).
+* Lane utilization 57.8% (at most 58%), SLVT share 15.9% in the lane and
+  15.3% at the top, core_clk insertion 515.3 ps at SS, skew 68.5 ps on the
+  chip and 32.2 ps in each lane at SS. Capture at most 26.2 ps from its
+  band's median (band 1 at SS), with at least 360.2 ps of setup and 355.5 ps
+  of hold left in the windows.
+* The bench passed every run at both levels, ``faults`` with the four new
+  stops included; mutants 30 of 30 and 17 of 20 in the lane, 29 of 30 and
+  17 of 20 at the top.
+
+The routed top with its lanes is drawn in ``doc/images/brc_routed_1_3.png``
+(``scripts/layout_picture.py top`` on the run's final DEFs).
+
+What failed is one endpoint of the lane's shift-mode hold:
+
+.. code-block:: text
+
+   hold/shift/SS  -0.051965 ns (at least 0), scan_in[0] to u_elastic_buffer.g_row[0].stored[19]_reg/SI
+   hold/shift/TT  -0.028249 ns
+   hold/shift/FF  -0.015147 ns
+
+Chain 0 of the lane begins on row 0 of the elastic buffer. The delay cells
+ahead of the adc clock mux move that row's clock about 35 ps later in shift
+mode than in functional mode, and in functional mode the path from
+``scan_in[0]`` into that row is a crossing from core_clk to fclk, which the
+constraints leave without hold. The repair therefore never saw it, and the
+shift-mode rounds found only the port buffer on it. A trial that gave the
+scan inputs 60 ps more hold in the repair left the path as it was (-9.79 ps
+at the clock-tree stage on placement parasitics, with and without), for the
+same reason; it was not committed. The top's sign-off then fails
+``levels`` on the lane's FAIL. Both stand in ``signoff/pending``.
+
 Open for release 1.3
 ~~~~~~~~~~~~~~~~~~~~
 
-* The row clock clones must meet the 60 ps clock slew at TT: a larger gate,
-  or a small tree below each clone with a cap on the buffers, judged at the
-  clock-tree stage at TT.
-* The scan simulation needs a model of the clone's cell.
-* Shift-mode hold from the lanes into the band buffer SRAMs (-21.8 ps flat
-  in the first layout) is open again without the scan clock change; a mend
-  must keep the lane's scan_clk at its own 10 ns in the bench and its port
-  buffer, for example by the top's repair reading the lanes' shift launch.
-* The top's VSS drop at the coefficient tables' clock branch.
-* Then one clean ``make signoff`` of both levels.
+* The lane's ``scan_in[0]`` hold into row 0 in shift mode: the repair must
+  time the scan inputs against fclk as well, or the chain must begin on a
+  core_clk register. Then one clean ``make signoff`` of both levels.
+* The lane's clock slew at TT has 0.68 ps of margin on one lockup latch.

@@ -15,30 +15,31 @@ The routed top of release 1.2, the signed-off release, with its four routed
 lanes (R0, R0, MY, MY), cells coloured by unit, the coefficient tables in the
 spine, the band buffer SRAMs along the south edge, the hatched keep-out and
 the M7 straps (`scripts/layout_picture.py top` on the final DEFs of the ECO's
-top and lane from the clean run of `aa8ed17`).
+top and lane from the clean run of `aa8ed17`). Release 1.3's third layout is
+drawn the same way in `doc/images/brc_routed_1_3.png` (the final DEFs of the
+clean run of `5822602`).
 
 **Release 1.2 is the signed-off release. The repository holds release 1.3,
-which is not signed off.** Release 1.3 mends three faults of the lane's block
+which is not signed off.** Release 1.3 mends four faults of the lane's block
 flow that put wrong samples on `acqN_data` with `acqN_valid` high in releases
 1.1 and 1.2: a `block_start` that meets a flush in the framer (run falling, or
 a band leaving by a swap, in the cycle of the start decision), a block cut by
-a missed fclk period, and a block delayed by an fclk stop shorter than the
-down limit (`runs/release_1_3.rst`, `doc/specification.rst`, Framing). It is
-one new layout of both levels, from RTL that also holds release 1.2's
-`acq_data` change. Two clean `make signoff THREADS=13` runs built it
-(`runs/release_1_3.rst`). The first, of `4eb22ec`, passed every function
-check at both levels and failed the lane's hold and slew on the elastic
-buffer's write side, where global route overflowed, and flat shift-mode hold
-into the band buffer SRAMs. The second, of `2665d82`, with the row clock gates
-cloned by quadrant, routed the lane without overflow and met hold everywhere,
-flat timing included, but failed the lane's clock slew at TT on the clones'
-flops, its setup by 1.09 ps, the top's IR drop, and the lane's bench, power
-and port-buffer checks through a scan clock change that the commit after it
-takes out again. The open items below list what remains.
+a missed fclk period, a block delayed by an fclk stop shorter than the down
+limit, and a stop that loses a whole block advance while samples from before
+it still wait in `adc_rx` (`runs/release_1_3.rst`, `doc/specification.rst`,
+Framing). It is one new layout of both levels, from RTL that also holds
+release 1.2's `acq_data` change. The clean `make signoff THREADS=13` of commit
+`5822602`, the third layout, passed every own script (scan shift, reset
+simulation, flat timing in all four mode and corner pairs, 47 of 47 targets,
+capture within 26.2 ps of each band's median) and every sign-off check at both levels but one: the
+lane's shift-mode hold from `scan_in[0]` into its chain's first flop on row 0
+of the elastic buffer (-51.97 ps at SS), and with it the top's `levels`. Both
+stand in `signoff/pending`. The two layouts before it (`4eb22ec`, `2665d82`)
+and what they taught are in the same record.
 
 | release | commit | what | status |
 |---|---|---|---|
-| 1.3 | HEAD (RTL, flow and sign-off configuration) | the block-flow mend, one new layout | not signed off: the clean runs of `4eb22ec` and `2665d82` failed (`runs/release_1_3.rst`); HEAD is `2665d82` without its scan clock change, and no layout of it was built |
+| 1.3 | `5822602` (RTL, flow and sign-off configuration); HEAD adds records only | the block-flow mend, one new layout | not signed off: the clean run of `5822602` misses one endpoint of the lane's shift-mode hold (`signoff/pending`, `runs/release_1_3.rst`) |
 | 1.2 | `1032897` (flow and sign-off configuration); built at `5c42b62` | release 1.1 with the acq_data ECO | signed off: the clean `make signoff THREADS=13` of commit `aa8ed17` passed all 19 steps, SIGNOFF PASS for `brc_lane`, `brc`, `brc_lane_eco` and `brc_eco` (`runs/release_1_2.rst`) |
 | 1.1 | `567fda6` | the fourth pass | SIGNOFF PASS at both levels as the clean runs of `2d3b822` and `aa8ed17` rebuilt them (`runs/release_1_1.rst`, `runs/release_1_2.rst`) |
 | 1.0 | `43b73f2` | the third pass | not signed off (`runs/release_1_0.rst`) |
@@ -48,8 +49,8 @@ No release has a tag in this repository: each is named by its commit.
 `make signoff THREADS=13` builds the repository's RTL to GDS at both levels
 and runs the sign-off command and the own scripts on it, in 9 steps. Steps
 that don't depend on each other run side by side (`scripts/full_signoff`; each
-track logs to `build/full_signoff`). On a clean clone of `4eb22ec` the lane
-took 1 h 51 min and the top 34 min. Release 1.2 is built by `make signoff` at
+track logs to `build/full_signoff`). On a clean clone of `5822602` the lane
+took 1 h 19 min with its sign-off and the top 48 min with its own. Release 1.2 is built by `make signoff` at
 commit `5c42b62`, which builds release 1.1 and then its ECO in 19 steps. The
 ECO flow of release 1.2 is kept in the tree but is no part of the build or of
 CI: `eco/`, `flow/eco.mk` (which the Makefile no longer includes),
@@ -67,6 +68,7 @@ for a report:
 | the elastic buffer picks its read row by a one-hot register beside the read pointer | `52abbf8` | the pointer's fan-out to 64 rows set the lane's worst path, -57.1 ps at sign-off (`runs/signoff_first_pass.rst`) |
 | `end_discard` gates its output register with `acq_valid` | release 1.2 as an ECO patch, in `rtl/` from `4eb22ec` | `acq_data` reads 0 while not valid (`doc/interface.rst`) |
 | the framer streams a started block whole, makes a block ready only with the following marker's sample buffered, and drops a block that a gap in the words made late | `4eb22ec` | wrong blocks output as valid (`runs/release_1_3.rst`) |
+| the framer counts the four samples still in `adc_rx` at a stop as late | `f86ac78` | a stop that lost a whole block advance let them into a valid block (`runs/release_1_3.rst`) |
 
 The floorplan fixes the die at 533.736 x 178.470 um (95,256 um2) and the lane
 at 112.536 x 129.600 um (14,585 um2); both stand as goals in the locked limits.
@@ -138,24 +140,23 @@ known (`runs/release_1_2.rst`).
 
 ## Open items and margins
 
-`signoff/pending` lists nothing. Open:
+`signoff/pending` lists the lane's shift-mode hold at `scan_in[0]` and the
+top's `levels`. Open:
 
-- Release 1.3 is not signed off (`runs/release_1_3.rst`, Second layout).
-  The elastic buffer's row clock gates are cloned by quadrant
-  (`flow/brc_lane/clock.tcl`), which removed global route's overflow, but the
-  ICGx3 clones drive up to 20 flops without a tree and break the 60 ps clock
-  slew at TT (81.68 ps, 305 pins). The lane's setup missed by 1.09 ps at SS
-  and flat func setup by 1.1 ps. The top's VSS drop read 1.62% against 1.5%.
-- Flat shift-mode hold from the lanes into the band buffer SRAMs (-21.8 ps at
-  FF in the first layout) comes from the lanes' registers being clocked
-  through their `scan_clk` pin and port buffer, 32 ps earlier than the views'
-  `core_clk` arcs. Feeding the lanes' `scan_clk` from the top's trunk met it
-  (+7.3 ps) but broke the lane's bench, power and port-buffer checks, so HEAD
-  does not hold that change and the miss is open.
-- `scripts/scan_shift_check` has no model of the clones' ICGx3 cell, and
-  `scripts/targets` and `scripts/capture_report` could not measure the second
-  layout (no core_clk arrival at a lane's `adc_word` registers in their flat
-  session, read with the scan clock change in place).
+- Release 1.3 is not signed off (`runs/release_1_3.rst`, Third layout). In
+  shift mode the lane's fclk side runs about 35 ps later than in functional
+  mode, through three delay cells ahead of the adc clock mux's scan_clk input
+  that mend the rows' hold into the framer's queue. Chain 0 begins on row 0,
+  and its `scan_in[0]` path is a core_clk to fclk crossing without hold in
+  the functional constraints that the repair reads, so nothing pads it. The
+  repair must time the scan inputs against fclk too, or the chain must begin
+  on a core_clk register; then one more clean `make signoff`.
+- The lane's clock slew at TT passed with 0.68 ps to spare (59.32 ps on a
+  lockup latch that hangs on a row clone's net).
+- `tests/unit/lane_run.sh` fails in `lane_frame_tb` (`window 36 bin_ok 0,
+  expected 1`) at `1689614` and after. The unit bench predates release 1.3's
+  framer rules and is not run by CI; whether its expectation or the framer is
+  wrong has not been judged.
 - The top's flow gives one of two tops: its clock-tree stage's
   `optimize_mirroring` mirrors one of two chained clock buffers in one run and
   the other in another (`runs/release_1_2.rst`, Reproducibility of the top).
