@@ -50,10 +50,28 @@ proc split_row_gates {} {
     error "clock: [dict size $rows] rows and $count row flops found, 64 and [expr {64 * 42}] expected"
   }
   set gates 0
+  set latches 0
   dict for {row flops} $rows {
     set gate [$block findInst "u_elastic_buffer.g_row\\\[$row\\\].u_row_gate.u_icg"]
     if {$gate eq "NULL"} {
       error "clock: no clock gate for row $row"
+    }
+    # The scan stitch hangs each lockup latch that follows a row on the row's
+    # gate, at the next branch's first flop, 10 to 20 um from the row. Left on
+    # the first group's clone, one read 59.32 ps of clock slew at TT against
+    # the limit of 60 in the third layout's sign-off, so each latch joins the
+    # groups as a member and is clocked by the clone nearest to it.
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [regexp {^u_elastic_buffer\.g_row} [$inst getName]]} {
+        continue
+      }
+      if {![string match DLL* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+        error "clock: [$inst getName]/[[$iterm getMTerm] getName] on row $row's gate is no lockup latch's clock"
+      }
+      set box [$inst getBBox]
+      lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      incr latches
     }
     set index 0
     foreach members [halve_group $flops] {
@@ -92,7 +110,7 @@ proc split_row_gates {} {
       incr index
     }
   }
-  puts "clock: $gates row clock gates for 64 rows"
+  puts "clock: $gates row clock gates for 64 rows, $latches lockup latches among their loads"
 }
 # In shift mode the fclk tree runs on scan_clk as well, and the elastic
 # buffer's rows launched into the framer's queue about 58 ps before the core

@@ -15,6 +15,13 @@ set clock_wire_layer M5
 # the placer's target density is the floorplan's utilization and this margin
 set place_density_margin 0.03
 set hold_margin 10
+# Lead of shift mode over functional mode at the write side's first chain bit
+# (flow/common/repair.tcl, time_scan_inputs). On the third layout's routed
+# lane, from each mode's reference register to the clock pin of
+# u_elastic_buffer.g_row[0].stored[19]_reg: 121.5 ps in shift mode against
+# 32.5 ps on fclk at SS (89.0 ps of lead), 44.8 against 17.3 ps at FF (27.5).
+# One figure serves both corners, so the SS lead is taken, rounded up.
+set scan_fclk_lead 90
 set setup_margin 0
 
 # Area (runs/lane_utilization_attempt2.rst). The timing-driven rounds of global

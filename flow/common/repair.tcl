@@ -81,6 +81,19 @@ proc time_scan_inputs {} {
   }
   unset_path_exceptions -hold -from $scan_inputs
   set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_inputs
+  # In shift mode the write side's registers also run on scan_clk, through the
+  # adc clock mux and the delay cells ahead of it, and a chain that begins on
+  # them takes its first bit much later after the mean arrival than fclk's
+  # functional tree shows. The functional constraints make that path a
+  # core_clk to fclk crossing without hold, so timed from core_clk alone it
+  # got no repair: scan_in[0] missed hold by 51.97 ps at SS in the third
+  # layout's sign-off (runs/release_1_3.rst). Where a level sets
+  # scan_fclk_lead (ps), the scan inputs are timed from fclk's mean arrival as
+  # well, that much earlier. Paths from them into the core_clk domain are
+  # crossings on this reference and keep their hold cut.
+  if {[info exists ::scan_fclk_lead] && [llength [get_clocks -quiet fclk]] > 0} {
+    set_input_delay {*}[at_mean_arrival fclk] -min [expr {-$::scan_fclk_lead}] -add_delay $scan_inputs
+  }
 }
 
 proc cut_scan_inputs {} {
