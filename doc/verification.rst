@@ -345,6 +345,30 @@ Known limits
   bench ``tests/unit/lane_fifo_tb.sv`` checks that each pointer changes one
   bit at a time.
 
+Unit benches
+------------
+
+Three scripts run the unit benches under ``tests/unit``, and CI runs all
+three (step ``unit``):
+
+* ``tests/unit/run.py``: the FFT, IFFT, bin correction, polyphase twiddle and
+  end discard against vectors that it writes from the model into
+  ``tests/cases/unit_*.hex`` on every run (Icarus Verilog);
+* ``tests/unit/lane_run.sh``: the elastic buffer (``lane_fifo_tb``) and the
+  lane's front end from the ADC pins to the bin window (``lane_frame_tb``,
+  with the kit's cell models for the clock gates and muxes);
+* ``tests/unit/top_run.sh``: the command decoder, the scheduler and the top
+  with stub lanes (Verilator).
+
+Two expectations predated release 1.3 and failed on its RTL until they were
+brought to the rules: ``lane_frame_tb`` read a block whose following sample
+is no marker as intact (specification, Framing: such a block is reported not
+intact), and ``end_discard_tb`` expected ``acq_data`` to keep its last sample
+while ``acq_valid`` is low (interface: it is 0 then). With the present
+expectations each bench fails on the RTL before commit ``4eb22ec``
+(``lane_frame_tb``: window 36 ``bin_ok 1, expected 0``; ``end_discard_tb``:
+99 errors) and passes on the present RTL.
+
 Mutants
 -------
 

@@ -259,11 +259,16 @@ module lane_frame_tb;
       end
       previous_marker = marker;
 
-      // a marker among the new samples breaks the block and the alignment
+      // a marker among the new samples breaks the block and the alignment, and
+      // so does a following sample that is no marker (specification, Framing)
       if (extra_marker_at > marker && extra_marker_at < marker + ADVANCE) begin
         expected_ok.push_back(1'b0);
         previous_marker = -1;
         $display("block %0d: marker at a wrong count", blocks_seen);
+      end else if (marker + ADVANCE >= missing_from && marker + ADVANCE < missing_to) begin
+        expected_ok.push_back(1'b0);
+        previous_marker = -1;
+        $display("block %0d: no marker after it", blocks_seen);
       end else begin
         expected_ok.push_back(1'b1);
       end

@@ -187,7 +187,8 @@ def discard_cases(rng):
             if active:
                 data = value
             sent = active and valid and model.DISCARD <= index < 64 - model.DISCARD
-            expected.append(fields((data is not None, 1), (sent, 1), (data or 0, 24)))
+            # acq_data is 0 in every cycle in which acq_valid is low (interface)
+            expected.append(fields((1, 1), (sent, 1), (data if sent else 0, 24)))
 
     write_hex("unit_end_discard_stimulus.hex", stimulus, 32)
     write_hex("unit_end_discard_expected.hex", expected, 26)

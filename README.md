@@ -153,10 +153,6 @@ top's `levels`. Open:
   on a core_clk register; then one more clean `make signoff`.
 - The lane's clock slew at TT passed with 0.68 ps to spare (59.32 ps on a
   lockup latch that hangs on a row clone's net).
-- `tests/unit/lane_run.sh` fails in `lane_frame_tb` (`window 36 bin_ok 0,
-  expected 1`) at `1689614` and after. The unit bench predates release 1.3's
-  framer rules and is not run by CI; whether its expectation or the framer is
-  wrong has not been judged.
 - The top's flow gives one of two tops: its clock-tree stage's
   `optimize_mirroring` mirrors one of two chained clock buffers in one run and
   the other in another (`runs/release_1_2.rst`, Reproducibility of the top).
