@@ -485,8 +485,8 @@ at 10 ns. Every clock mux therefore selects ``scan_clk``, and every clock gate
 passes it because its test enable is ``scan_en``. ``scan_in`` changes and ``scan_out`` is
 sampled at the start of each cycle, with the rising edge at 3 ns and the
 falling edge at 8 ns. The 21 falling-edge capture flops of ``adc_rx``, which
-lead lane chain 0, then take their bit in the same cycle as a rising-edge flop
-would.
+follow the first clock branch of lane chain 0 (``flow/common/scan.tcl``), then
+take their bit in the same cycle as a rising-edge flop would.
 
 Each chain receives a one, 63 zeros and a random word 64 bits longer than the
 longest chain. The measured length is the number of cycles after which the

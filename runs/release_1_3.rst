@@ -506,10 +506,150 @@ at the clock-tree stage on placement parasitics, with and without), for the
 same reason; it was not committed. The top's sign-off then fails
 ``levels`` on the lane's FAIL. Both stand in ``signoff/pending``.
 
-Open for release 1.3
-~~~~~~~~~~~~~~~~~~~~
+Open after the third layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The lane's ``scan_in[0]`` hold into row 0 in shift mode: the repair must
   time the scan inputs against fclk as well, or the chain must begin on a
   core_clk register. Then one clean ``make signoff`` of both levels.
 * The lane's clock slew at TT has 0.68 ps of margin on one lockup latch.
+
+Changes for the fourth layout
+-----------------------------
+
+Shift-mode hold at ``scan_in[0]``. A session on the third layout's routed
+lane with its final parasitics timed the path from ``scan_in[0]`` to
+``u_elastic_buffer.g_row[0].stored[19]_reg/SI`` in both modes, each from its
+own reference register (``at_mean_arrival``): in shift mode from scan_clk, in
+functional mode from fclk with the scan inputs' hold cut lifted.
+
+======= ============================== ============================== =========
+corner  shift mode: reference to row   functional, fclk: reference    lead
+        0's clock pin, slack           to row 0's clock pin, slack
+======= ============================== ============================== =========
+SS      121.5 ps, -70.65 ps            32.5 ps, +18.36 ps             89.0 ps
+FF      44.8 ps, -21.47 ps             17.3 ps, +6.02 ps              27.5 ps
+======= ============================== ============================== =========
+
+The sign-off's own pick of the reference register read -51.97 ps at SS on
+the same path. In the repair the scan inputs are now timed from fclk's mean
+arrival as well, ``scan_fclk_lead`` (90 ps, the SS lead rounded up) earlier
+(``time_scan_inputs`` in ``flow/common/repair.tcl``; set in
+``flow/brc_lane/setup.tcl``). One figure serves both corners, so FF is
+repaired against about 60 ps more than it needs, which the 10 ns shift
+period and the scan inputs' functional bound of 941 ps leave room for. Paths
+from the scan inputs into core_clk registers are fclk to core_clk crossings
+on this reference and keep their hold cut.
+
+Row lockup latches. The scan stitch hangs the lockup latch that follows each
+row on the row's clock gate, at the next branch's first flop. After the rows
+were split into clones, all 63 such latches stayed on the first group's clone,
+10 to 20 um from it (``scan_lockup_0_57``: 59.32 ps of clock slew at TT in the
+third layout's sign-off). The latches now join the row's groups as members
+before the halving, so each is clocked by the clone nearest to it
+(``flow/brc_lane/clock.tcl``). On the third layout's placement that gave 301
+clones in place of 309.
+
+Both changes were judged on the clean run's own clock-tree stage (commit
+``65328ba``, 13 threads), with the ungated sequential views and placement
+parasitics (estimates):
+
+=============================== ================= =================
+figure                          third layout      fourth layout
+=============================== ================= =================
+row clones                      309               301
+hold endpoints repaired         740               743
+hold buffers                    1,187             1,196
+utilization with taps           57.7%             57.6%
+``scan_in[0]`` shift hold, SS   --                +146.25 ps
+``scan_in[0]`` shift hold, FF   -9.79 ps          +92.54 ps
+other shift paths under 5 ps    --                none
+=============================== ================= =================
+
+The third layout's FF figure is that of the trial above, whose stage was the
+third layout's. Eight of the nine more hold buffers stand on the path from
+``scan_in[0]``, ahead of and behind its port buffer.
+
+Fourth layout, clean run of 65328ba
+-----------------------------------
+
+``make signoff THREADS=13`` ran on a fresh clone of commit ``65328ba`` in a
+folder of its own, from 21:22 to 23:31 UTC, and ended with 8 of 9 steps
+passed. Beside it ran CI on commit ``903238d`` (3 threads, lowest priority)
+and, at the start, one or two sessions of one or two threads that timed the
+run's own clock-tree database.
+
+==================== ======== ===============================================================
+step                 time     result
+==================== ======== ===============================================================
+build_brc_lane       4,433 s  ok
+signoff_brc_lane     564 s    SIGNOFF FAIL brc_lane: 25 passed; failed: slack, whose only
+                              failing item was the pending row ``brc_lane:slack:hold/shift/*``
+                              with nothing left under it ("remove the row")
+build_brc            1,668 s  ok
+signoff_brc          880 s    SIGNOFF OPEN brc: 27 passed; open: levels (the lane's FAIL)
+scan_shift           112 s    ok, 10 of 10 chains
+reset_x              4 s      ok, control outputs and acqN_data known in 541 cycles
+flat_timing          168 s    pass in all four
+targets              155 s    47 passed, 0 missed, 0 not measured
+capture              290 s    every band within 30 ps of its median, windows met at SS and FF
+==================== ======== ===============================================================
+
+Every slack item of the lane passed, and the pending row's item failed because
+the row was stale. Commit ``903238d`` empties ``signoff/pending``; it changes
+no input of either level's build (the unit benches, CI, documents and the
+pending file). In the same clone, pulled to ``903238d``, the two sign-off runs
+of ``scripts/full_signoff`` were run again by hand on the databases that the
+clean run had built, one after the other, from 23:31 to 23:55 UTC:
+
+.. code-block:: text
+
+   signoff run signoff/brc_lane.toml -j 13 --record --out build/signoff/brc_lane
+   SIGNOFF PASS brc_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   signoff run signoff/brc.toml -j 13 --record --out build/signoff/brc
+   SIGNOFF PASS brc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Both runs wrote the same 28 rows into ``runs/signoff.csv`` as the clean
+run's own sign-off steps had. The own scripts' results above stand, since
+none reads ``signoff/pending``.
+
+Figures of the fourth layout (sign-off at SS unless stated):
+
+* Lane: setup +11.86 ps (SS), hold +6.94 ps (func FF, ``lane_index[0]``),
+  shift hold +9.07 ps (FF, ``scan_in[1]``); ``scan_in[0]`` is now the lane's
+  worst shift setup path (4.64 ns of slack in the 10 ns shift cycle). Clock
+  slew at TT 33.40 ps (59.32 ps before). Data slew at SS 319.2 ps against
+  320 ps, at ``_54531_/A``. IR drop 0.36% VDD, 0.335% VSS. 53,261 placed
+  cells, utilization 57.8%. Bench 12 of 12 runs, gate simulation 24 of 24,
+  lines 99.6%, branches 99.4%, mutants 30 of 30 and 17 of 20.
+* Top: setup +8.22 ps (``u_coef.output_table_reg`` to
+  ``u_lane0/coef_data[11]``), hold +17.72 ps (func FF) and +16.30 ps (shift
+  FF). IR drop 1.343% VDD, 1.169% VSS. 11,521 cells. Bench 12 of 12 runs,
+  gate simulation 24 of 24, lines 99.7%, branches 98.9%, mutants 29 of 30 and
+  17 of 20. DRC on 195 of 972 windows (the default draw), the lane's on 36 of
+  156.
+* Flat timing: func SS setup +10.0 ps, hold +11.7 ps; func FF hold +2.2 ps;
+  shift SS setup +556.2 ps, hold +30.4 ps; shift FF hold +12.5 ps.
+* Targets: SLVT share 15.9% in the lane and 15.4% at the top; core_clk
+  insertion 524.1 ps at SS and 328.9 ps at FF; skew 67.8 ps on the chip and
+  32.5 ps in each lane at SS; fclk insertion 96.7 to 168.0 ps, skew 11.2 to
+  15.5 ps; summed IR drop 1.70% VDD and 1.50% VSS.
+* Capture: at most 20.2 ps from its band's median (band 1 at SS), with at
+  least 357.5 ps of setup and 356.1 ps of hold left in the windows
+  (``runs/capture_report.rst``, written again on these databases).
+
+Figures on paths through the SRAMs rest on their typical-only view and are
+estimates. The routed top with its lanes is drawn in
+``doc/images/brc_routed_1_3.png`` (``scripts/layout_picture.py top`` on the
+run's final DEFs).
+
+CI on a clean clone of ``903238d``, with ``HOME`` empty, at THREADS=3 and the
+lowest priority beside the run: 12 passed, 0 failed, in 39 min 28 s.
+
+Margins left: the chip's flat func FF hold (+2.2 ps, from the input
+``cmd_data[5]`` into the top's ``coef_entry[229]_reg``, timed from the flat
+chip's mean core_clk arrival, where the top's own sign-off, from the top's
+reference register, read at least +17.72 ps at func FF and +16.30 ps on that
+path in shift mode at FF), the
+lane's data slew at SS (0.8 ps under its limit), the lane's func FF hold
+(+6.9 ps) and the top's setup (+8.2 ps).

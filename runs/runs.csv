@@ -90,3 +90,5 @@ clean_aa8ed17_lane_eco_signoff,brc_lane,signoff,3.11,,3.23,,0,53139,8028.2,relea
 clean_aa8ed17_top_eco_signoff,brc,signoff,2.02,,11.40,,0,11487,,release_1_2.rst
 clean_5822602_lane_signoff,brc_lane,signoff,9.14,,-51.97,,0,53253,8077.3,release_1_3.rst
 clean_5822602_top_signoff,brc,signoff,10.48,,13.08,,0,11382,,release_1_3.rst
+clean_65328ba_lane_signoff,brc_lane,signoff,11.86,,6.94,,0,53261,8074.9,release_1_3.rst
+clean_65328ba_top_signoff,brc,signoff,8.22,,16.30,,0,11521,,release_1_3.rst

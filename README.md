@@ -9,37 +9,37 @@ the bands and a 64-point inverse FFT per output phase. It is built in ASAP7 at
 1.0625 GHz in two levels, the band lane partition `brc_lane` (placed four times)
 and the top `brc`, with 18 SRAMs.
 
-![routed top](doc/images/brc_routed.png)
+![routed top](doc/images/brc_routed_1_3.png)
 
-The routed top of release 1.2, the signed-off release, with its four routed
+The routed top of release 1.3, the signed-off release, with its four routed
 lanes (R0, R0, MY, MY), cells coloured by unit, the coefficient tables in the
 spine, the band buffer SRAMs along the south edge, the hatched keep-out and
-the M7 straps (`scripts/layout_picture.py top` on the final DEFs of the ECO's
-top and lane from the clean run of `aa8ed17`). Release 1.3's third layout is
-drawn the same way in `doc/images/brc_routed_1_3.png` (the final DEFs of the
-clean run of `5822602`).
+the M7 straps (`scripts/layout_picture.py top` on the final DEFs of the clean
+run of `65328ba`). Release 1.2's ECO top is drawn the same way in
+`doc/images/brc_routed.png` (the clean run of `aa8ed17`).
 
-**Release 1.2 is the signed-off release. The repository holds release 1.3,
-which is not signed off.** Release 1.3 mends four faults of the lane's block
-flow that put wrong samples on `acqN_data` with `acqN_valid` high in releases
-1.1 and 1.2: a `block_start` that meets a flush in the framer (run falling, or
-a band leaving by a swap, in the cycle of the start decision), a block cut by
-a missed fclk period, a block delayed by an fclk stop shorter than the down
-limit, and a stop that loses a whole block advance while samples from before
-it still wait in `adc_rx` (`runs/release_1_3.rst`, `doc/specification.rst`,
-Framing). It is one new layout of both levels, from RTL that also holds
-release 1.2's `acq_data` change. The clean `make signoff THREADS=13` of commit
-`5822602`, the third layout, passed every own script (scan shift, reset
-simulation, flat timing in all four mode and corner pairs, 47 of 47 targets,
-capture within 26.2 ps of each band's median) and every sign-off check at both levels but one: the
-lane's shift-mode hold from `scan_in[0]` into its chain's first flop on row 0
-of the elastic buffer (-51.97 ps at SS), and with it the top's `levels`. Both
-stand in `signoff/pending`. The two layouts before it (`4eb22ec`, `2665d82`)
+**Release 1.3 is the signed-off release.** It mends four faults of the lane's
+block flow that put wrong samples on `acqN_data` with `acqN_valid` high in
+releases 1.1 and 1.2: a `block_start` that meets a flush in the framer (run
+falling, or a band leaving by a swap, in the cycle of the start decision), a
+block cut by a missed fclk period, a block delayed by an fclk stop shorter
+than the down limit, and a stop that loses a whole block advance while
+samples from before it still wait in `adc_rx` (`runs/release_1_3.rst`,
+`doc/specification.rst`, Framing). It is one new layout of both levels, from
+RTL that also holds release 1.2's `acq_data` change. The clean `make signoff
+THREADS=13` of commit `65328ba`, the fourth layout, built both levels and
+passed every own script (scan shift, reset simulation, flat timing in all four
+mode and corner pairs, 47 of 47 targets, capture within 20.2 ps of each band's
+median) and every sign-off item; its lane sign-off step failed only on a
+pending row that had nothing left under it. With `signoff/pending` emptied
+(commit `903238d`, which changes no input of either build), the sign-off
+command on that run's databases gave SIGNOFF PASS for `brc_lane` and for
+`brc` (`runs/release_1_3.rst`, Fourth layout). The three layouts before it
 and what they taught are in the same record.
 
 | release | commit | what | status |
 |---|---|---|---|
-| 1.3 | `5822602` (RTL, flow and sign-off configuration); HEAD adds records only | the block-flow mend, one new layout | not signed off: the clean run of `5822602` misses one endpoint of the lane's shift-mode hold (`signoff/pending`, `runs/release_1_3.rst`) |
+| 1.3 | `65328ba` (RTL and flow), `903238d` (sign-off configuration); HEAD adds records and documents only | the block-flow mend, one new layout | signed off: the clean `make signoff THREADS=13` of `65328ba` built both levels and passed every own script, and `signoff run` on its databases at `903238d` gave SIGNOFF PASS for `brc_lane` and `brc` (`runs/release_1_3.rst`) |
 | 1.2 | `1032897` (flow and sign-off configuration); built at `5c42b62` | release 1.1 with the acq_data ECO | signed off: the clean `make signoff THREADS=13` of commit `aa8ed17` passed all 19 steps, SIGNOFF PASS for `brc_lane`, `brc`, `brc_lane_eco` and `brc_eco` (`runs/release_1_2.rst`) |
 | 1.1 | `567fda6` | the fourth pass | SIGNOFF PASS at both levels as the clean runs of `2d3b822` and `aa8ed17` rebuilt them (`runs/release_1_1.rst`, `runs/release_1_2.rst`) |
 | 1.0 | `43b73f2` | the third pass | not signed off (`runs/release_1_0.rst`) |
@@ -49,8 +49,9 @@ No release has a tag in this repository: each is named by its commit.
 `make signoff THREADS=13` builds the repository's RTL to GDS at both levels
 and runs the sign-off command and the own scripts on it, in 9 steps. Steps
 that don't depend on each other run side by side (`scripts/full_signoff`; each
-track logs to `build/full_signoff`). On a clean clone of `5822602` the lane
-took 1 h 19 min with its sign-off and the top 48 min with its own. Release 1.2 is built by `make signoff` at
+track logs to `build/full_signoff`). On a clean clone of `65328ba` the lane
+took 1 h 23 min with its sign-off and the top 43 min with its own; the whole
+run took 2 h 9 min. Release 1.2 is built by `make signoff` at
 commit `5c42b62`, which builds release 1.1 and then its ECO in 19 steps. The
 ECO flow of release 1.2 is kept in the tree but is no part of the build or of
 CI: `eco/`, `flow/eco.mk` (which the Makefile no longer includes),
@@ -78,7 +79,8 @@ decap, four lanes of 55,031 (53,139 cells and 1,892 taps), 11,487 cells
 and 3,184 taps at the top and the 18 SRAMs, against an estimate of 133,000
 (the final DEFs of the clean run of `aa8ed17`). Release 1.3's first layout
 places 53,353 cells in each lane and 11,550 at the top (`scripts/targets` in
-the clean run of `4eb22ec`).
+the clean run of `4eb22ec`), and its fourth 53,261 in each lane and 11,521 at
+the top (the sign-off runs on the databases of the clean run of `65328ba`).
 The lane is nearly twice its estimate of 30,000: each lane holds 8,673 flops
 in release 1.2, all of them scan flops, and the FFTs' and the correction's
 arithmetic maps to many small ASAP7 cells (48,607 cells after synthesis in
@@ -88,76 +90,68 @@ its cells are hold buffers of its 20 ps margin.
 
 ## Targets and results
 
-Figures are those of release 1.2, the signed-off release, from the runs
-named, at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty unless
-stated. Sign-off and own script figures come from the clean `make signoff
-THREADS=13` run of commit `aa8ed17` (`runs/release_1_2.rst`), on the ECO's
-databases where both releases have the figure. Release 1.2 has the bench of
-its own commit, with eleven runs, and not the runs `meets` and the new parts
-of `faults`, which its framer fails. Figures on paths through the SRAMs rest
-on their typical-only view and are estimates. Release 1.1's figures are in
-`runs/release_1_1.rst` and the records it names, and those of release 1.3's
-first layout in `runs/release_1_3.rst`.
+Figures are those of release 1.3, the signed-off release, at SS (0.63 V,
+100 C) with 5% OCV and 30 ps setup uncertainty unless stated. The own
+scripts' figures come from the clean `make signoff THREADS=13` run of commit
+`65328ba`, the sign-off figures from `signoff run` at both levels on that
+run's databases at commit `903238d` (`runs/release_1_3.rst`, Fourth layout).
+Figures on paths through the SRAMs rest on their typical-only view and are
+estimates. Release 1.2's figures are in `runs/release_1_2.rst`, release 1.1's
+in `runs/release_1_1.rst` and the records it names.
 
 | target | required | measured | run |
 |---|---|---|---|
 | capacity | 3.718 GS/s | 3.7194 GS/s | bench `test=capacity` in both sign-off runs |
-| bench runs, RTL and gates | all pass | lane 16 of 16, top 19 of 19; gate simulation 22 of 22 at both | `signoff run` |
+| bench runs, RTL and gates | all pass | 12 of 12 runs at both levels; gate simulation 24 of 24 (synthesised and final netlists) at both | `signoff run` |
 | acq_data 0 while acq_valid is low | every cycle of every run | met at both levels, RTL and gates | the bench's zero rule (`doc/verification.rst`) |
-| coverage, lines and branches | 90% | lane 99.1%, 98.7%; top 99.4%, 98.5% | `signoff run` |
-| mutants caught, all and control | 85%, 70% | lane 29 of 30 and 18 of 20, top 29 of 30 and 17 of 20 | `signoff run` (`doc/verification.rst`) |
-| equivalence, RTL match, crossings | pass | pass at both levels, against the patched RTL | `signoff run` |
-| ECO size, lane | goals set from the patch | 37 cells added, 24 removed, 0 moved, 62 nets rerouted | `signoff run` frozen and goals |
-| ECO, top | no cell added, removed or moved, no net rerouted; flavour swaps only | logic, placement and wiring of M1 to M9 as release 1.1; 2 cells swapped to SLVT of the same size (goal: at most 20) | `signoff run` frozen and goals |
-| lane cells (synthesis) | 60,000 (30,000 estimated) | 48,844 | `runs/lane_eco_1_2.rst` |
-| top cells (final, without lanes, SRAMs and taps) | 26,000 (13,000 estimated) | 11,487 | final DEF |
-| lane setup and hold, SS/FF | met | setup +3.11 ps, hold +8.8 ps (func, FF), +3.23 ps (shift, FF) | lane `signoff run` slack |
-| top setup and hold, SS/FF | met | setup +2.02 ps (inside the top, into bfly_data[105]; every path into a lane has at least 3 ps on views with the lane's derate), hold +11.40 ps (FF); the same on release 1.1's top of the same run | top `signoff run` slack |
-| flat timing, both modes, SS and FF | met | func SS setup +2.0 ps, hold +27.0 ps; func FF hold +7.7 ps; shift setup +539.6 ps and hold +29.9 ps at SS, hold +11.4 ps at FF | `scripts/flat_timing` |
-| lane utilization | at most 58% (final) | 57.5% | `scripts/targets` |
+| coverage, lines and branches | 90% | lane 99.6%, 99.4%; top 99.7%, 98.9% | `signoff run` |
+| mutants caught, all and control | 85%, 70% | lane 30 of 30 and 17 of 20, top 29 of 30 and 17 of 20 | `signoff run` (`doc/verification.rst`) |
+| equivalence, RTL match, crossings | pass | pass at both levels | `signoff run` |
+| lane cells (synthesis) | 60,000 (30,000 estimated) | 48,728 | `signoff run` |
+| top cells (final, without lanes, SRAMs and taps) | 26,000 (13,000 estimated) | 11,521 | `signoff run` |
+| lane setup and hold, SS/FF | met | setup +11.86 ps, hold +6.94 ps (func, FF), +9.07 ps (shift, FF) | lane `signoff run` slack |
+| top setup and hold, SS/FF | met | setup +8.22 ps (`u_coef.output_table_reg` to `u_lane0/coef_data[11]`), hold +17.72 ps (func, FF), +16.30 ps (shift, FF) | top `signoff run` slack |
+| flat timing, both modes, SS and FF | met | func SS setup +10.0 ps, hold +11.7 ps; func FF hold +2.2 ps; shift setup +556.2 ps and hold +30.4 ps at SS, hold +12.5 ps at FF | `scripts/flat_timing` |
+| lane utilization | at most 58% (final) | 57.8% | `scripts/targets` |
 | channels between lanes | at most 12 um | 11.88 um | `scripts/targets` |
-| SLVT share | at most 32% | lane 16.3%, top 15.3% | `scripts/targets` |
-| core_clk insertion | at most 595 ps | 515.2 ps at SS, 333.2 ps at FF | `scripts/targets` |
-| core_clk skew | 100 ps, 80 ps in a lane | 64.0 ps chip, 33.6 ps in each lane (SS) | `scripts/targets` |
-| fclk insertion and skew | 200 ps; 25 ps | 96.4 to 175.8 ps; 12.9 to 18.1 ps over each band's 42 capture flops | `scripts/targets` |
-| per-lane capture | within 30 ps of the band median, window met | at most 22.2 ps (band 2 at SS); windows met at SS and FF, least slack 359.8 ps setup, 346.9 ps hold | `scripts/capture_report`, `runs/capture_report.rst` |
+| SLVT share | at most 32% | lane 15.9%, top 15.4% | `scripts/targets` |
+| core_clk insertion | at most 595 ps | 524.1 ps at SS, 328.9 ps at FF | `scripts/targets` |
+| core_clk skew | 100 ps, 80 ps in a lane | 67.8 ps chip, 32.5 ps in each lane (SS) | `scripts/targets` |
+| fclk insertion and skew | 200 ps; 25 ps | 96.7 to 168.0 ps; 11.2 to 15.5 ps over each band's 42 capture flops | `scripts/targets` |
+| per-lane capture | within 30 ps of the band median, window met | at most 20.2 ps (band 1 at SS); windows met at SS and FF, least slack 357.5 ps setup, 356.1 ps hold | `scripts/capture_report`, `runs/capture_report.rst` |
 | scan shift through every chain | every chain | 10 of 10 on the final netlists | `scripts/scan_shift_check` |
 | no control output unknown after reset, acq_data 0 | none | none in 541 cycles | `scripts/reset_x_check --acq-data-zero` |
-| static IR drop | 1.0% lane, 1.5% top; 2.5% summed | lane 0.375% VDD, 0.342% VSS; top 1.343% VDD, 1.288% VSS; summed 1.72% and 1.63% | `signoff run` ir, `scripts/targets --only ir` |
-| routing, DRC, LVS | clean | clean at both levels (DRC 258 rules, on the windows drawn) | `signoff run`, DRC windows of the ECO in `runs/release_1_2.rst` |
+| static IR drop | 1.0% lane, 1.5% top; 2.5% summed | lane 0.36% VDD, 0.335% VSS; top 1.343% VDD, 1.169% VSS; summed 1.70% and 1.50% | `signoff run` ir, `scripts/targets` |
+| routing, DRC, LVS | clean | clean at both levels (DRC 258 rules on the default draw of windows: 36 of 156 in the lane, 195 of 972 at the top) | `signoff run` |
 | slew, capacitance, fanout | within the kit's limits | met at both levels, 13 of 13 items each | `signoff run` electrical |
-
-The same own scripts on release 1.1's databases in the same run:
-`scripts/targets` 47 passed, 0 missed; flat timing passes in all four (func
-SS setup +2.0 ps, hold +27.1 ps; func FF hold +7.7 ps; shift SS setup
-+539.5 ps, hold +29.9 ps; shift FF hold +11.4 ps); capture at most 22.2 ps
-from its band's median (band 2 at SS), windows met with at least 359.8 ps of
-setup and 347.0 ps of hold; core_clk insertion 515.2 ps at SS and 333.2 ps at
-FF, skew 64.0 ps on the chip and 33.6 ps in each lane at SS; lane
-utilization 57.4%; top SLVT share 15.3%; summed IR drop 1.72% VDD and 1.63%
-VSS; scan shift 10 of 10 chains; reset simulation with every control output
-known (`runs/release_1_2.rst`).
 
 ## Open items and margins
 
-`signoff/pending` lists the lane's shift-mode hold at `scan_in[0]` and the
-top's `levels`. Open:
+`signoff/pending` lists no row. Open:
 
-- Release 1.3 is not signed off (`runs/release_1_3.rst`, Third layout). In
-  shift mode the lane's fclk side runs about 35 ps later than in functional
-  mode, through three delay cells ahead of the adc clock mux's scan_clk input
-  that mend the rows' hold into the framer's queue. Chain 0 begins on row 0,
-  and its `scan_in[0]` path is a core_clk to fclk crossing without hold in
-  the functional constraints that the repair reads, so nothing pads it. The
-  repair must time the scan inputs against fclk too, or the chain must begin
-  on a core_clk register; then one more clean `make signoff`.
-- The lane's clock slew at TT passed with 0.68 ps to spare (59.32 ps on a
-  lockup latch that hangs on a row clone's net).
 - The top's flow gives one of two tops: its clock-tree stage's
   `optimize_mirroring` mirrors one of two chained clock buffers in one run and
   the other in another (`runs/release_1_2.rst`, Reproducibility of the top).
   A later release can fix the two buffers' orientation before that call, or
-  leave the call out at the top; either gives a new top to sign off.
+  leave the call out at the top; either gives a new top to sign off. Release
+  1.3's top was built once, by the clean run of `65328ba`.
+- DRC runs on a drawn part of the windows (the default draw: 36 of 156 in the
+  lane, 195 of 972 at the top); the others are checked only where another
+  draw takes them, and no other draw was run on release 1.3.
+
+Margins of release 1.3, each from the runs above:
+
+- The chip's flat func FF hold has 2.2 ps, from the input `cmd_data[5]` into
+  the top's `coef_entry[229]_reg`, timed from the flat chip's mean core_clk
+  arrival; the top's own sign-off, from its own reference register, reads at
+  least +17.72 ps at func FF and +16.30 ps on that path in shift mode at FF.
+- The lane's worst data slew at SS is 319.2 ps against 320 ps (`_54531_/A`),
+  its func FF hold +6.94 ps, its setup +11.86 ps; the top's setup +8.22 ps.
+- In the lane's repair the scan inputs are timed from fclk with one lead of
+  90 ps, the SS figure, so FF is repaired against about 60 ps more than it
+  needs; `scan_in[0]` keeps 4.64 ns of setup slack in shift mode, where the
+  input takes half of the 10 ns shift cycle
+  (`runs/release_1_3.rst`, Changes for the fourth layout).
 
 Weak points of release 1.2, each measured on its databases:
 
@@ -211,7 +205,7 @@ The test command, which CI runs through `.ci/run`:
 
     bash scripts/ci
 
-It runs the model and own checks (pytest), the bench, mutants, coverage and
+It runs the model and own checks (pytest), the unit benches, the bench, mutants, coverage and
 design checks of both levels, the lane's flow through global placement with
 its constraint checks, the early sign-off runs of the lane on its placed
 database and of the top on its placed database, the floorplan check and the
@@ -224,7 +218,11 @@ lowest priority beside a `make signoff` run at 13 threads, it passed all 12 in
 another machine of the kind, it passed all 12 in 34 min 47 s. It has 11
 steps from commit `4eb22ec`, which leaves out release 1.2's patched bench. On
 a clean clone of commit `02ff02d`, with `HOME` empty and the machine otherwise
-idle, `.ci/run` passed all 11 in 12 min 49 s.
+idle, `.ci/run` passed all 11 in 12 min 49 s. It has 12 steps from commit
+`58ca0e0`, which adds the unit benches under `tests/unit` (step `unit`). On a
+clean clone of commit `903238d`, with `HOME` empty, at THREADS=3 and the
+lowest priority beside the sign-off runs at 13 threads, `.ci/run` passed all
+12 in 39 min 28 s.
 
 The flow is driven by make, one level at a time:
 
