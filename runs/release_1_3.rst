@@ -653,3 +653,34 @@ reference register, read at least +17.72 ps at func FF and +16.30 ps on that
 path in shift mode at FF), the
 lane's data slew at SS (0.8 ps under its limit), the lane's func FF hold
 (+6.9 ps) and the top's setup (+8.2 ps).
+
+Clean run of c58a8f1
+--------------------
+
+``make signoff THREADS=13`` ran once more, on a fresh clone of commit
+``c58a8f1`` (``signoff/pending`` empty), in a folder of its own, from 00:05 to
+02:15 UTC, and passed all 9 steps:
+
+==================== ======== ===============================================================
+step                 time     result
+==================== ======== ===============================================================
+build_brc_lane       4,287 s  ok
+signoff_brc_lane     549 s    SIGNOFF PASS brc_lane: 26 passed
+build_brc            1,728 s  ok
+signoff_brc          983 s    SIGNOFF PASS brc: 28 passed
+scan_shift           120 s    ok, 10 of 10 chains
+reset_x              4 s      ok
+flat_timing          169 s    pass in all four
+targets              178 s    47 passed, 0 missed, 0 not measured
+capture              342 s    every band within 30 ps of its median, windows met at SS and FF
+==================== ======== ===============================================================
+
+Both levels rebuilt exactly: the lane's final database, netlist, DEF,
+abstract and three timing views, and the top's final database, netlist and
+DEF, have the same SHA-256 as those of the clean run of ``65328ba``; the
+lane's SPEF differs in its date line only, and the GDS files were not
+compared beyond their hashes, which differ. The sign-off runs wrote the same
+28 rows into ``runs/signoff.csv``, and the flat timing and targets reports
+hold the same figures, so every figure of the fourth layout above stands for
+this run too. Beside it ran CI on the same commit (``HOME`` empty,
+THREADS=3, lowest priority): 12 passed, 0 failed, in 37 min 8 s.

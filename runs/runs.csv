@@ -92,3 +92,5 @@ clean_5822602_lane_signoff,brc_lane,signoff,9.14,,-51.97,,0,53253,8077.3,release
 clean_5822602_top_signoff,brc,signoff,10.48,,13.08,,0,11382,,release_1_3.rst
 clean_65328ba_lane_signoff,brc_lane,signoff,11.86,,6.94,,0,53261,8074.9,release_1_3.rst
 clean_65328ba_top_signoff,brc,signoff,8.22,,16.30,,0,11521,,release_1_3.rst
+clean_c58a8f1_lane_signoff,brc_lane,signoff,11.86,,6.94,,0,53261,8074.9,release_1_3.rst
+clean_c58a8f1_top_signoff,brc,signoff,8.22,,16.30,,0,11521,,release_1_3.rst

@@ -34,12 +34,15 @@ median) and every sign-off item; its lane sign-off step failed only on a
 pending row that had nothing left under it. With `signoff/pending` emptied
 (commit `903238d`, which changes no input of either build), the sign-off
 command on that run's databases gave SIGNOFF PASS for `brc_lane` and for
-`brc` (`runs/release_1_3.rst`, Fourth layout). The three layouts before it
+`brc` (`runs/release_1_3.rst`, Fourth layout). A second clean `make signoff
+THREADS=13`, of commit `c58a8f1`, passed all 9 steps in 2 h 10 min, with
+SIGNOFF PASS at both levels, and rebuilt both levels' final databases,
+netlists and views byte for byte. The three layouts before it
 and what they taught are in the same record.
 
 | release | commit | what | status |
 |---|---|---|---|
-| 1.3 | `65328ba` (RTL and flow), `903238d` (sign-off configuration); HEAD adds records and documents only | the block-flow mend, one new layout | signed off: the clean `make signoff THREADS=13` of `65328ba` built both levels and passed every own script, and `signoff run` on its databases at `903238d` gave SIGNOFF PASS for `brc_lane` and `brc` (`runs/release_1_3.rst`) |
+| 1.3 | `65328ba` (RTL and flow), `903238d` (sign-off configuration); HEAD adds records and documents only | the block-flow mend, one new layout | signed off: the clean `make signoff THREADS=13` of `65328ba` built both levels and passed every own script, and `signoff run` on its databases at `903238d` gave SIGNOFF PASS for `brc_lane` and `brc`; the clean `make signoff` of `c58a8f1` passed all 9 steps (`runs/release_1_3.rst`) |
 | 1.2 | `1032897` (flow and sign-off configuration); built at `5c42b62` | release 1.1 with the acq_data ECO | signed off: the clean `make signoff THREADS=13` of commit `aa8ed17` passed all 19 steps, SIGNOFF PASS for `brc_lane`, `brc`, `brc_lane_eco` and `brc_eco` (`runs/release_1_2.rst`) |
 | 1.1 | `567fda6` | the fourth pass | SIGNOFF PASS at both levels as the clean runs of `2d3b822` and `aa8ed17` rebuilt them (`runs/release_1_1.rst`, `runs/release_1_2.rst`) |
 | 1.0 | `43b73f2` | the third pass | not signed off (`runs/release_1_0.rst`) |
@@ -134,7 +137,8 @@ in `runs/release_1_1.rst` and the records it names.
   the other in another (`runs/release_1_2.rst`, Reproducibility of the top).
   A later release can fix the two buffers' orientation before that call, or
   leave the call out at the top; either gives a new top to sign off. Release
-  1.3's top was built once, by the clean run of `65328ba`.
+  1.3's top came out the same in both of its clean runs (`65328ba`,
+  `c58a8f1`).
 - DRC runs on a drawn part of the windows (the default draw: 36 of 156 in the
   lane, 195 of 972 at the top); the others are checked only where another
   draw takes them, and no other draw was run on release 1.3.
@@ -222,7 +226,7 @@ idle, `.ci/run` passed all 11 in 12 min 49 s. It has 12 steps from commit
 `58ca0e0`, which adds the unit benches under `tests/unit` (step `unit`). On a
 clean clone of commit `903238d`, with `HOME` empty, at THREADS=3 and the
 lowest priority beside the sign-off runs at 13 threads, `.ci/run` passed all
-12 in 39 min 28 s.
+12 in 39 min 28 s, and on `c58a8f1` in the same way in 37 min 8 s.
 
 The flow is driven by make, one level at a time:
 
